@@ -1,0 +1,436 @@
+Interface of the integer issue queue
+====================================
+
+The block ``isq`` takes up to four renamed micro-ops per cycle from rename,
+renames their flag groups, holds them in four queues and issues the oldest
+ready micro-op of each queue to its ALU port. This document gives what is seen
+at the ports and at the ring registers, cycle by cycle, for verification and
+for the units around the block. Sizes are given for ``QUEUE_DEPTH`` = 16. The
+parameter may be set from 12 to 20, and every figure named "depth" follows it.
+
+Conventions
+-----------
+
+Each vector port holds one field for each slot or port. Slot or port ``k`` of
+a field of width ``W`` is at ``[k*W +: W]``. Dispatch slot ``k`` always goes to
+queue ``k``, and queue ``k`` always issues on port ``k``. Within a dispatch or
+retirement group, slot 0 is the oldest.
+
+Cycles are counted at the rising edge of ``clk``. "In cycle t" means between
+edge t and edge t+1, and a value "sampled in cycle t" is taken at edge t+1.
+Outputs are driven from registers. Inputs are sampled by registers, except
+``ld_``, ``fl_`` and ``rt_``, which act on the block's state at the end of the
+cycle in which they are presented.
+
+A reorder-buffer ID (``rob_id``) has 9 bits: an 8-bit index and a wrap bit
+(bit 8). Micro-op ``a`` is younger than micro-op ``b`` when::
+
+    younger(a, b) = (a[8] != b[8]) ? (a[7:0] < b[7:0]) : (a[7:0] > b[7:0])
+
+This holds only while fewer than 256 micro-ops are in flight, which the core
+guarantees.
+
+Flag groups are numbered 0 (carry), 1 (overflow) and 2 (sign, zero, auxiliary
+and parity). A 3-bit flag field has bit ``g`` for group ``g``. A field of three
+7-bit flag tags holds group ``g`` at ``[g*7 +: 7]``.
+
+A micro-op's latency ``L`` is ``latency + 1``, from 1 to 4 cycles.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ===== ========================================================
+port             dir   width description
+================ ===== ===== ========================================================
+``clk``          in    1     core clock, 1.25 ns
+``rst_n``        in    1     core reset, active low, asynchronous assertion
+``ring_clk``     in    1     ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``   in    1     ring reset, active low, asynchronous assertion
+``scan_en``      in    1     scan shift enable, 0 in functional mode
+``test_mode``    in    1     test mode, 0 in functional mode
+``scan_in``      in    8     scan chain inputs, chain ``k`` on bit ``k``
+``scan_out``     out   8     scan chain outputs, defined only in shift mode
+================ ===== ===== ========================================================
+
+Dispatch (north edge)
+~~~~~~~~~~~~~~~~~~~~~
+
+====================== ===== ===== ====================================================
+port                   dir   width per slot
+====================== ===== ===== ====================================================
+``disp_valid``         in    4     slot holds a micro-op
+``disp_opcode``        in    64    opcode (16)
+``disp_imm``           in    256   immediate (64)
+``disp_src1_tag``      in    32    first integer source, physical register (8)
+``disp_src2_tag``      in    32    second integer source (8)
+``disp_src1_ready``    in    4     first source is ready
+``disp_src2_ready``    in    4     second source is ready
+``disp_dst_tag``       in    32    integer destination (8)
+``disp_dst_valid``     in    4     the micro-op writes ``disp_dst_tag``
+``disp_flag_read``     in    12    flag groups read (3)
+``disp_flag_write``    in    12    flag groups written (3)
+``disp_latency``       in    8     execution latency minus one (2)
+``disp_rob_id``        in    36    reorder-buffer ID (9)
+``disp_ckpt_id``       in    24    checkpoint ID (6)
+``disp_ckpt_take``     in    4     the micro-op is a branch that takes a checkpoint
+``disp_ready``         out   1     a group presented in this cycle is accepted
+``crd_count``          out   20    credits returned in this cycle, per queue (5)
+====================== ===== ===== ====================================================
+
+Issue (south edge)
+~~~~~~~~~~~~~~~~~~
+
+======================== ===== ===== ==================================================
+port                     dir   width per port
+======================== ===== ===== ==================================================
+``iss_valid``            out   4     a micro-op is issued on the port in this cycle
+``iss_opcode``           out   64    opcode (16)
+``iss_imm``              out   256   immediate (64)
+``iss_src1_tag``         out   32    first integer source (8)
+``iss_src2_tag``         out   32    second integer source (8)
+``iss_dst_tag``          out   32    integer destination (8)
+``iss_dst_valid``        out   4     the micro-op writes ``iss_dst_tag``
+``iss_flag_src_tag``     out   84    physical flag register of each group as this
+                                     micro-op sees it (3 x 7)
+``iss_flag_src_used``    out   12    flag groups that the micro-op waited for (3)
+``iss_flag_dst_tag``     out   28    flag register allocated to the micro-op (7)
+``iss_flag_write``       out   12    flag groups written (3)
+``iss_rob_id``           out   36    reorder-buffer ID (9)
+``iss_ckpt_id``          out   24    checkpoint ID (6)
+``iss_latency``          out   8     execution latency minus one (2)
+======================== ===== ===== ==================================================
+
+Load wakeup, flush and retirement (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ======================================================
+port                 dir   width description
+==================== ===== ===== ======================================================
+``ld_valid``         in    2     load port ``j`` presents a destination tag
+``ld_tag``           in    16    integer destination tag of load port ``j`` (8)
+``ld_cancel``        in    2     the tag of port ``j`` in the previous cycle missed
+``fl_valid``         in    1     flush
+``fl_all``           in    1     full flush, every micro-op in the block
+``fl_rob_id``        in    9     branch whose younger micro-ops are flushed
+``fl_ckpt_id``       in    6     checkpoint of that branch
+``rt_valid``         in    4     slot retires a micro-op
+``rt_flag_write``    in    12    flag groups written by the retiring micro-op (3)
+``rt_flag_tag``      in    28    its flag destination, as given on ``iss_flag_dst_tag`` (7)
+==================== ===== ===== ======================================================
+
+Register ring (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ======================================================
+port                 dir   width description
+==================== ===== ===== ======================================================
+``ring_in_valid``    in    1     a packet arrives
+``ring_in_write``    in    1     1 for a write, 0 for a read
+``ring_in_addr``     in    8     register address
+``ring_in_data``     in    16    write data, or read data of an earlier node
+``ring_out_valid``   out   1     a packet leaves
+``ring_out_write``   out   1
+``ring_out_addr``    out   8
+``ring_out_data``    out   16
+==================== ===== ===== ======================================================
+
+Registers
+---------
+
+The ring node owns five registers. Every other address passes through.
+
+========= ================= ====== ============= ===========================================
+address   name              bits   reset         function
+========= ================= ====== ============= ===========================================
+``0x40``  ``QUEUE_LIMIT0``  [4:0]  depth         credits of queue 0, from 1 to depth
+``0x41``  ``QUEUE_LIMIT1``  [4:0]  depth         credits of queue 1
+``0x42``  ``QUEUE_LIMIT2``  [4:0]  depth         credits of queue 2
+``0x43``  ``QUEUE_LIMIT3``  [4:0]  depth         credits of queue 3
+``0x44``  ``SPEC_WAKEUP``   [0]    1             load tags wake consumers speculatively
+========= ================= ====== ============= ===========================================
+
+Unused bits read as 0. A write to a ``QUEUE_LIMIT`` register with a value of 0
+or above depth is ignored, and the register keeps its value.
+
+Dispatch
+--------
+
+A group is accepted in every cycle in which ``disp_ready`` is 1, and it holds
+the micro-ops of the slots whose ``disp_valid`` is 1. ``disp_ready`` does not
+depend on ``disp_valid``. The slots of a group need not be contiguous. Rename
+sends a micro-op to queue ``k`` only while it holds a credit of that queue,
+and spends one credit for it.
+
+``rob_id`` values increase in program order across the valid slots of a group
+and across groups. At most one micro-op of a group has ``disp_ckpt_take`` set,
+and its ``disp_ckpt_id`` names a checkpoint that no micro-op in flight holds.
+
+Source readiness
+~~~~~~~~~~~~~~~~
+
+Rename learns of a wakeup only from the ports of this block, so the block
+catches every wakeup that rename cannot yet see. Rename must present a source
+as ready (``disp_src1_ready``, ``disp_src2_ready``) exactly when one of these
+holds, and as not ready otherwise:
+
+* the source's producer is an ALU micro-op that appeared on ``iss_`` with
+  ``iss_dst_valid`` set in an earlier cycle;
+* the producer is a load whose tag appeared on ``ld_`` in cycle T with no
+  cancel in cycle T+1, and the group is presented in cycle T+2 or later;
+* the source is not used, or its value is architectural.
+
+A source that is not ready when the group is presented becomes ready through
+a wakeup inside the block, however close the wakeup was to the presentation.
+
+Flag rename
+~~~~~~~~~~~
+
+The block maps each flag group to one of 128 physical flag registers. At reset
+all three groups map to register 0 and registers 1 to 127 are free.
+
+A micro-op whose ``disp_flag_write`` is not 0 gets one free register as its
+flag destination, and the groups that it writes are mapped to that register.
+Its flag sources are the groups that it reads and, when it writes some groups
+but not all, the groups that it leaves unwritten::
+
+    flag_src_used = flag_read | ((flag_write != 0) ? ~flag_write : 0)
+
+For each group the micro-op sees the mapping left by every older micro-op,
+those earlier in its own group included. ``iss_flag_src_tag`` gives that
+mapping for all three groups, used or not. ``iss_flag_dst_tag`` is the
+allocated register, or 0 when ``iss_flag_write`` is 0.
+
+Free registers are handed out in the order of a circular free list. The order
+in which registers come back is fixed by retirement, and the order in which
+they are handed out is not otherwise specified.
+
+A group is accepted only while the free list covers it. Let ``F`` be the number
+of free registers at the start of a cycle, ``W1`` the flag writers of the group
+allocated at the end of that cycle (the group accepted in the previous cycle),
+and ``W0`` the flag writers of the group accepted in this cycle. ``disp_ready``
+is 1 in the next cycle only if ``F - W1 - W0 >= 4``. Registers that come back in
+a cycle count from the next cycle on. Eight free registers therefore always
+keep ``disp_ready`` up, and fewer than eight may drop it.
+
+Checkpoints
+~~~~~~~~~~~
+
+A micro-op with ``disp_ckpt_take`` saves the flag map, as it stands after that
+micro-op, and the position of the free list after its allocation, under
+``disp_ckpt_id``. A flush names the checkpoint to restore.
+
+``disp_ready`` is 0 in these cases:
+
+* while the core domain is in reset, and until the start-up described under
+  Resets;
+* in the cycle after a cycle with ``fl_valid``;
+* when the free list rule above fails.
+
+Issue
+-----
+
+Each queue offers at most one micro-op per cycle on its port. ``iss_valid``
+marks it. While ``iss_valid`` of a port is 0, every other field of that port
+keeps the value that it had in the previous cycle (zero after a core reset).
+
+Pipeline
+~~~~~~~~
+
+A micro-op presented in cycle ``c`` is captured at the end of ``c``, renamed in
+``c+1``, written into its queue at the end of ``c+2`` and can request selection
+from cycle ``c+3``. A micro-op selected in cycle ``S`` appears on its issue
+port in cycle ``S+3``. A micro-op whose sources are all ready and that meets
+no contention therefore appears on ``iss_`` in cycle ``c+6``.
+
+Wakeup
+~~~~~~
+
+A micro-op of latency ``L`` selected in cycle ``S`` broadcasts its integer
+destination (when ``dst_valid``) and its flag destination (when ``flag_write``
+is not 0) in cycle ``S+L-1``. A broadcast in cycle ``b`` makes every matching
+source ready at the end of ``b``, so a dependant can be selected in ``b+1``. A
+single-cycle micro-op and its dependant thus issue in consecutive cycles.
+
+A load tag in cycle ``T`` makes matching integer sources ready as follows:
+
+* with ``SPEC_WAKEUP`` on at the core in cycle ``T``: ready at the end of ``T``,
+  speculatively for one cycle;
+* with it off: ready at the end of ``T+1``, and only when ``ld_cancel`` of that
+  port is 0 in ``T+1``.
+
+``ld_cancel[j]`` in ``T+1`` clears, at the end of ``T+1``, every ready bit that
+the tag of port ``j`` in ``T`` set speculatively, whatever the mode in ``T+1``.
+A new load tag in ``T+1`` that matches the same source sets it again.
+``ld_cancel[j]`` is 0 when ``ld_valid[j]`` was 0 in the previous cycle.
+
+A source is ready at the start of cycle ``t`` when it was presented ready, or
+when a wakeup of its tag took place at the end of a cycle from ``c-3`` to
+``t-1`` and was not cleared. For a flag source, the wakeup is the broadcast of
+the flag register that the micro-op sees for that group, at any time after its
+allocation, and a flag register whose writer has retired or has broadcast is
+ready.
+
+Select
+~~~~~~
+
+Each port has one broadcast slot per cycle. In cycle ``t`` a micro-op of queue
+``q`` requests when it is in the queue and all its used sources are ready.
+Its slot is the cycle ``t+L-1``, and the slot is taken when a micro-op of the
+same queue selected in an earlier cycle, and neither cancelled nor flushed,
+broadcasts in that cycle.
+
+* When the oldest requesting micro-op has its slot taken, no micro-op of
+  latency 2 or more is selected in ``t``.
+* Otherwise, or among micro-ops of latency 1 after the rule above, the oldest
+  requesting micro-op whose slot is free is selected.
+
+"Oldest" is the order in which the micro-ops were presented to the queue. The
+first rule bounds the wait of the oldest micro-op held back by its slot to three
+cycles.
+
+Cancel and select
+~~~~~~~~~~~~~~~~~
+
+A micro-op selected in ``T+1`` on a source that the tag of load port ``j`` made
+ready speculatively in ``T`` is cancelled when ``ld_cancel[j]`` is 1 in
+``T+1``. It stays in its queue, loses that ready bit, does not broadcast, frees
+its broadcast slot and never appears on ``iss_`` from that selection. It
+returns no credit. No dependant of a cancelled micro-op wakes from it.
+
+Flush
+-----
+
+``fl_valid`` in cycle ``F`` removes every micro-op younger than ``fl_rob_id``
+from the queues, from the issue pipeline and from the broadcast slots, and it
+discards every micro-op presented in cycles ``F-2`` to ``F`` (the group
+accepted in ``F`` included). With ``fl_all`` every micro-op in the block is
+removed. The flag map and the free list position are restored from checkpoint
+``fl_ckpt_id``, or with ``fl_all`` from the architectural map and the retired
+position, at the end of ``F+1``.
+
+A micro-op on ``iss_`` in cycle ``F`` is not recalled, and no micro-op that the
+flush removes appears on ``iss_`` from cycle ``F+1`` on. A removed micro-op
+selected before ``F`` may still broadcast in ``F``, but never after.
+
+The branch named by ``fl_rob_id`` has appeared on ``iss_`` in ``F`` or before.
+Flushes may come in consecutive cycles, each naming an older branch than the
+last, and the last one's restore wins. After a flush in ``F``, load port tags of
+loads that the flush removed do not appear from ``F+1`` on.
+
+Retirement
+----------
+
+``rt_valid[k]`` retires the ``k``-th oldest of the micro-ops retiring in this
+cycle. Micro-ops retire in program order, after they have appeared on ``iss_``
+and no earlier than ``L`` cycles after that cycle. A retiring micro-op that
+writes flags gives its groups and its flag register, and the architectural map
+moves those groups to it. A register that the architectural map replaced returns
+to the free list when no group of the architectural map still holds it, so a
+group of four retirements can return up to six registers.
+
+Credits
+-------
+
+The block counts, for each queue, the credits outstanding: those held by
+rename, those of micro-ops in the dispatch pipeline, and those of micro-ops in
+the queue. In every cycle the count is lowered by the micro-ops that leave, and
+the block then returns ``max(0, QUEUE_LIMITq - outstanding)`` credits, which
+raises the count by as much. A return is at most depth, so it fits the 5-bit
+field. ``crd_count`` in cycle ``t+1`` holds the credits returned for the count
+made in cycle ``t``.
+
+A micro-op leaves in these cycles:
+
+* when selected in cycle ``S`` and not cancelled nor flushed in ``S``: counted
+  in ``S``, returned on ``crd_count`` in ``S+1``;
+* when removed or discarded by a flush in ``F``: counted in ``F+1``, returned
+  in ``F+2``. The flush compare leaves no time to count them in ``F`` itself.
+
+A lowered limit returns no credit until the count has fallen below it. A raised
+limit returns the difference in the cycle after it takes effect.
+
+Requests that meet
+------------------
+
+============================================ ==========================================================
+case                                         outcome
+============================================ ==========================================================
+flush and retirement in one cycle            retirement is older and is applied first; a full flush
+                                             then restores the map that includes it
+flush and a checkpoint write                 the micro-op that writes the checkpoint is discarded, and
+                                             the flush reads the checkpoint memory
+flush and a load cancel in one cycle         both act; the cancel applies to the micro-ops that remain
+flush and a load tag in one cycle            the tag wakes the micro-ops that remain
+cancel and select of the same micro-op       the selection is cancelled, as above
+dispatch in the flush cycle                  the group is accepted and discarded, and its credits
+                                             come back in ``F+2``
+two flushes in consecutive cycles            both remove micro-ops, the second restore wins
+limit change and credits                     the new limit applies to the count from the cycle in
+                                             which it takes effect
+``SPEC_WAKEUP`` change and load tags         each tag keeps the mode in force in its own cycle
+two load ports with the same tag             each acts alone; a cancel of one leaves the other's
+                                             wakeup
+ring write and ring reset                    the register returns to its default and the default is
+                                             sent to the core as a new transfer
+ring write during a transfer to the core     the transfer in progress completes, and the new value
+                                             follows as a second transfer
+============================================ ==========================================================
+
+Ring
+----
+
+The ring node takes a packet from ``ring_in`` at each rising edge of
+``ring_clk`` and gives it on ``ring_out`` after that edge, so a packet takes one
+ring cycle. A read of an owned address leaves with ``ring_out_data`` set to the
+register's value. Every other packet leaves unchanged. While
+``ring_out_valid`` is 0, the other ``ring_out`` fields are 0.
+
+The core works on its own copy of the five registers. After each change on the
+ring side, the new values reach the core through a request and acknowledge
+handshake, within eight ``ring_clk`` periods, and all five together. A limit or
+mode change takes effect at the core from the cycle in which the copy arrives.
+
+Resets
+------
+
+The two domains reset alone. Each reset is asserted asynchronously and released
+through a two-flop synchronizer of its domain. ``test_mode`` bypasses the
+synchronizers.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The queues, the dispatch and issue pipelines, the broadcast slots, the flag
+rename and the credit counts are emptied. ``iss_valid`` and ``disp_ready`` are
+0 and ``crd_count`` is 0. The core copy of the ring registers returns to the
+defaults.
+
+Count the first rising edge of ``clk`` at which ``rst_n`` is 1 as edge 1. After
+edge 3, ``crd_count`` returns the default limit of each queue. After edge 4,
+``disp_ready`` is 1 and a group can be accepted. The core domain also asks
+the ring node for a fresh copy of its registers, which arrives as a limit and
+mode change.
+
+``ld_valid``, ``fl_valid`` and ``rt_valid`` are 0 until a micro-op has been
+dispatched after the reset.
+
+Ring reset (``ring_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring registers return to their defaults, and ``ring_out_valid`` is 0 while
+the reset lasts. Count the first rising edge of ``ring_clk`` at which
+``ring_rst_n`` is 1 as edge 1. Packets are taken from edge 3 on, and the
+defaults are then sent to the core as a new transfer. A transfer under way when
+the reset falls completes with the value that it carries. The core keeps
+running on its copy until the new one arrives.
+
+Test
+----
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
+Eight chains shift from ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the
+registers of the ring domain and no others. Clock gates pass the clock while
+``scan_en`` is 1.
