@@ -212,8 +212,9 @@ of free registers at the start of a cycle, ``W1`` the flag writers of the group
 allocated at the end of that cycle (the group accepted in the previous cycle),
 and ``W0`` the flag writers of the group accepted in this cycle. ``disp_ready``
 is 1 in the next cycle only if ``F - W1 - W0 >= 4``. Registers that come back in
-a cycle count from the next cycle on. Eight free registers therefore always
-keep ``disp_ready`` up, and fewer than eight may drop it.
+a cycle count from the next cycle on. Eight registers left free after the
+allocation of the cycle (``F - W1 >= 8``) therefore always keep ``disp_ready``
+up, and fewer may drop it.
 
 Checkpoints
 ~~~~~~~~~~~
