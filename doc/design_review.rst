@@ -31,9 +31,9 @@ are kept under runs/.
        D0 to D2 and waits forever.
      - high
      - The interface fixes when rename may mark a source ready. The block
-       keeps three cycles of integer broadcasts and load tags and compares each
-       group entering D0 with them. A flush invalidates the entries of removed
-       producers and clears the load-tag history.
+       keeps three cycles of integer broadcasts and one of load tags and
+       compares each group entering D0 with them. A flush invalidates the
+       broadcasts of removed producers.
      - ``+test=wakeup``, with consumers presented one to four cycles after
        their producer's select, at every latency, and after load tags with
        and without cancel

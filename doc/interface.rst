@@ -281,7 +281,9 @@ Each port has one broadcast slot per cycle. In cycle ``t`` a micro-op of queue
 ``q`` requests when it is in the queue and all its used sources are ready.
 Its slot is the cycle ``t+L-1``, and the slot is taken when a micro-op of the
 same queue selected in an earlier cycle, and neither cancelled nor flushed,
-broadcasts in that cycle.
+broadcasts in that cycle. A micro-op that writes neither an integer nor a flag
+register broadcasts nothing and takes no slot, but it still needs its own slot
+free to be selected.
 
 * When the oldest requesting micro-op has its slot taken, no micro-op of
   latency 2 or more is selected in ``t``.
@@ -295,9 +297,10 @@ cycles.
 Cancel and select
 ~~~~~~~~~~~~~~~~~
 
-A micro-op selected in ``T+1`` on a source that the tag of load port ``j`` made
-ready speculatively in ``T`` is cancelled when ``ld_cancel[j]`` is 1 in
-``T+1``. It stays in its queue, loses that ready bit, does not broadcast, frees
+A micro-op selected in ``T+1`` is cancelled when a load cancel in ``T+1``
+leaves one of its sources not ready, that is, when ``ld_cancel[j]`` is 1 for
+a port ``j`` whose tag in ``T`` made the source ready speculatively and no
+other wakeup holds it. It stays in its queue, loses that ready bit, does not broadcast, frees
 its broadcast slot and never appears on ``iss_`` from that selection. It
 returns no credit. No dependant of a cancelled micro-op wakes from it.
 

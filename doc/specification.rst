@@ -362,23 +362,22 @@ help from the block it would wait forever (design review, finding R1). A
 consumer presented in the cycle of a load tag or of its cancel slot is in the
 same position.
 
-``isq_dispatch`` therefore keeps the integer broadcasts and load tags of the
-last three cycles, 18 tags with their cancels applied, and compares each group
-entering D0 with them and with those of the current cycle. Micro-ops in D0 to
-D2 then compare with each broadcast and cancel while they pass, and the
-entries take over from the end of D2.
+``isq_dispatch`` therefore keeps the integer broadcasts of the last three
+cycles and the load tags of the last cycle, with their cancels applied, and
+compares each group entering D0 with them and with those of the current cycle.
+Load tags need the shorter window because rename marks a load's consumers ready
+from two cycles after the tag. Micro-ops in D0 to D2 then compare with each
+broadcast and cancel while they pass, and the entries take over from the end of
+D2.
 
-A flush acts on the history in two ways:
-
-* Each integer broadcast in the history keeps its producer's ``rob_id``, and a
-  flush invalidates those of the producers that it removes. Rename frees their tags and can
-  give them to new producers, whose consumers would otherwise match the old
-  broadcast and wake too early. Entries of surviving producers stay, because
-  groups accepted from F+2 on still depend on broadcasts from F-1 on.
-* The load-tag history is cleared. Because load tags carry no ``rob_id``, the
-  block cannot tell which belong to removed loads. Clearing loses nothing, since
-  no group is accepted in F+1 and rename itself marks ready any load tag from F or
-  earlier for a group presented in F+2 or later.
+Each integer broadcast in the history keeps its producer's ``rob_id``, and a
+flush invalidates those of the producers that it removes. Rename frees their
+tags and can give them to new producers, whose consumers would otherwise match
+the old broadcast and wake too early. Entries of surviving producers stay,
+because groups accepted from F+2 on still depend on broadcasts from F-1 on. The
+load-tag history needs no such step: the first group after a flush is presented
+in F+2 and compares only with tags of F+1 and later, and the load unit sends no
+tag of a removed load from F+1 on.
 
 Credits
 -------
