@@ -152,8 +152,9 @@ address   name              bits   reset         function
 ``0x44``  ``SPEC_WAKEUP``   [0]    1             load tags wake consumers speculatively
 ========= ================= ====== ============= ===========================================
 
-Unused bits read as 0. A write to a ``QUEUE_LIMIT`` register with a value of 0
-or above depth is ignored, and the register keeps its value.
+Unused bits read as 0. A write to a ``QUEUE_LIMIT`` register whose 16-bit
+data is 0 or above depth is ignored, and the register keeps its value. A write
+to ``SPEC_WAKEUP`` takes bit 0 of the data.
 
 Dispatch
 --------
@@ -210,7 +211,8 @@ they are handed out is not otherwise specified.
 A group is accepted only while the free list covers it. Let ``F`` be the number
 of free registers at the start of a cycle, ``W1`` the flag writers of the group
 allocated at the end of that cycle (the group accepted in the previous cycle),
-and ``W0`` the flag writers of the group accepted in this cycle. ``disp_ready``
+and ``W0`` the flag writers of the group accepted in this cycle. A group that
+a flush discards allocates nothing and counts as no writers. ``disp_ready``
 is 1 in the next cycle only if ``F - W1 - W0 >= 4``. Registers that come back in
 a cycle count from the next cycle on. Eight registers left free after the
 allocation of the cycle (``F - W1 >= 8``) therefore always keep ``disp_ready``
@@ -328,7 +330,9 @@ Retirement
 ----------
 
 ``rt_valid[k]`` retires the ``k``-th oldest of the micro-ops retiring in this
-cycle. Micro-ops retire in program order, after they have appeared on ``iss_``
+cycle, and the valid slots are contiguous from slot 0. After a full flush in
+``F``, ``rt_valid`` is 0 in ``F+1``, since no micro-op older than the flush is
+left to retire. Micro-ops retire in program order, after they have appeared on ``iss_``
 and no earlier than ``L`` cycles after that cycle. A retiring micro-op that
 writes flags gives its groups and its flag register, and the architectural map
 moves those groups to it. A register that the architectural map replaced returns
@@ -402,7 +406,9 @@ Resets
 
 The two domains reset alone. Each reset is asserted asynchronously and released
 through a two-flop synchronizer of its domain. ``test_mode`` bypasses the
-synchronizers.
+synchronizers. At power-up both resets must be asserted together across at
+least one rising edge of ``ring_clk``, so that the handshake between the domains
+starts idle.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,163 @@
+module isq_ring #(
+  parameter int QUEUE_DEPTH = 16
+) (
+  input  logic        ring_clk,
+  input  logic        ring_reset_n,
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        ring_in_valid,
+  input  logic        ring_in_write,
+  input  logic [7:0]  ring_in_addr,
+  input  logic [15:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic        ring_out_write,
+  output logic [7:0]  ring_out_addr,
+  output logic [15:0] ring_out_data,
+  output logic [19:0] core_queue_limit,
+  output logic        core_spec_wakeup
+);
+
+  localparam logic [4:0]  DEFAULT_LIMIT = 5'(QUEUE_DEPTH);
+  localparam logic [20:0] DEFAULTS = {1'b1, {4{DEFAULT_LIMIT}}};
+
+  // register decode
+  logic limit_address;
+  logic spec_address;
+  logic limit_legal;
+  logic register_write;
+
+  assign limit_address = ring_in_addr[7:2] == 6'b010000;
+  assign spec_address = ring_in_addr == 8'h44;
+  assign limit_legal = ring_in_data != 16'd0 && ring_in_data <= 16'(QUEUE_DEPTH);
+  assign register_write = ring_in_valid && ring_in_write && ((limit_address && limit_legal) || spec_address);
+
+  // ring registers
+  logic [3:0][4:0] queue_limit;
+  logic            spec_wakeup;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      queue_limit <= {4{DEFAULT_LIMIT}};
+      spec_wakeup <= 1'b1;
+    end else if (ring_in_valid && ring_in_write) begin
+      if (limit_address && limit_legal)
+        queue_limit[ring_in_addr[1:0]] <= ring_in_data[4:0];
+      if (spec_address)
+        spec_wakeup <= ring_in_data[0];
+    end
+  end
+
+  // packet out
+  logic [15:0] read_data;
+
+  always_comb begin
+    read_data = ring_in_data;
+    if (!ring_in_write && limit_address)
+      read_data = {11'd0, queue_limit[ring_in_addr[1:0]]};
+    if (!ring_in_write && spec_address)
+      read_data = {15'd0, spec_wakeup};
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n || !ring_in_valid) begin
+      ring_out_valid <= 1'b0;
+      ring_out_write <= 1'b0;
+      ring_out_addr <= 8'd0;
+      ring_out_data <= 16'd0;
+    end else begin
+      ring_out_valid <= 1'b1;
+      ring_out_write <= ring_in_write;
+      ring_out_addr <= ring_in_addr;
+      ring_out_data <= read_data;
+    end
+  end
+
+  // transfer to the core, ring side
+  // request and acknowledge are toggles, and a transfer is under way while they differ
+  logic        request;
+  logic        pending;
+  logic [20:0] source;
+  logic        acknowledge;
+  logic        acknowledge_ring;
+  logic        fresh_copy;
+  logic        fresh_copy_ring;
+  logic        core_running_ring;
+  logic        start;
+
+  // these two see the core side through a ring reset, so they are not cleared by it
+  isq_sync u_sync_acknowledge (
+    .clk     (ring_clk),
+    .reset_n (1'b1),
+    .d       (acknowledge),
+    .q       (acknowledge_ring)
+  );
+
+  isq_sync u_sync_core_reset (
+    .clk     (ring_clk),
+    .reset_n (1'b1),
+    .d       (core_reset_n),
+    .q       (core_running_ring)
+  );
+
+  isq_sync u_sync_fresh_copy (
+    .clk     (ring_clk),
+    .reset_n (ring_reset_n),
+    .d       (fresh_copy),
+    .q       (fresh_copy_ring)
+  );
+
+  assign start = ring_reset_n && request == acknowledge_ring && (pending || fresh_copy_ring);
+
+  // a ring reset keeps a request under way, and clears it only while the core is in reset too,
+  // which gives the handshake a known state at power-up. The source does not change then.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      pending <= 1'b1;
+      request <= request && core_running_ring;
+    end else begin
+      pending <= register_write || (pending && !start);
+      if (start)
+        request <= !request;
+    end
+  end
+
+  // loaded only between transfers, and never reset, so the core always captures a stable word
+  always_ff @(posedge ring_clk) begin
+    if (start)
+      source <= {spec_wakeup, queue_limit};
+  end
+
+  // transfer to the core, core side
+  // the request synchronizer and the acknowledge run through a core reset, so the ring side never
+  // sees a transfer end that the core has not taken, and a core reset cannot start a capture
+  logic        request_core;
+  logic        capture;
+  logic [20:0] core_copy;
+
+  isq_sync u_sync_request (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (request),
+    .q       (request_core)
+  );
+
+  assign capture = request_core != acknowledge;
+
+  always_ff @(posedge clk) begin
+    acknowledge <= request_core;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      fresh_copy <= 1'b1;
+      core_copy <= DEFAULTS;
+    end else if (capture) begin
+      fresh_copy <= 1'b0;
+      core_copy <= source;
+    end
+  end
+
+  assign core_queue_limit = core_copy[19:0];
+  assign core_spec_wakeup = core_copy[20];
+
+endmodule

@@ -1,0 +1,20 @@
+module isq_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      first <= d;
+      q <= first;
+    end
+  end
+
+endmodule

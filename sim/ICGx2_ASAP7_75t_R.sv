@@ -1,0 +1,18 @@
+// simulation model of the kit clock gate, for the project's own simulator runs
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
