@@ -1,0 +1,2 @@
+# the stock floorplan and post-placement repairs set no cell list of their own
+set_dont_use $::env(DONT_USE_CELLS)
