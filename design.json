@@ -45,7 +45,7 @@
   "model": "tb/isq_model.sv",
   "macros": ["fakeregfile_32x46", "fakeram7_64x21"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["200-MHz Superscalar RISC Microprocessor"]}
 }

@@ -7,6 +7,7 @@ module isq_reset_sync (
 
   logic first;
   logic second;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -18,7 +19,19 @@ module isq_reset_sync (
     end
   end
 
-  // scan needs direct control of every reset
-  assign reset_n = test_mode ? arst_n : second;
+  // scan needs direct control of every reset. The bypass is built from kit cells, because a
+  // synthesized mux keeps a path from arst_n that holding test_mode at 0 does not cut.
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (test_mode_n),
+    .B2 (second),
+    .Y  (reset_n)
+  );
 
 endmodule

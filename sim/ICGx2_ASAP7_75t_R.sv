@@ -1,4 +1,3 @@
-// simulation model of the kit clock gate, for the project's own simulator runs
 module ICGx2_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,

@@ -1,0 +1,40 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SIGNOFF_CONFIG := signoff/isq.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all bench mutants coverage early floorplan-check ci signoff clean
+
+all: pnr-place
+
+include tools/synth.mk
+include tools/pnr.mk
+
+# function: design description, testbench, mutants and coverage on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# constraints and taps on the placed design
+early: $(PNR_DIR)/place.checked
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
+
+floorplan-check: pnr-check
+
+# what every landing runs
+ci: bench mutants pnr-place equivalence-placed early floorplan-check
+
+equivalence-placed: $(PNR_DIR)/place.checked
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,2310 @@
+`timescale 1ns/1ps
+
+module isq_tb;
+  import isq_model_pkg::*;
+
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_PHASE = 3.37;
+  // power-up holds both resets across four ring clock edges, as the interface requires
+  localparam int  POWER_UP_CYCLES = 40;
+  localparam int  POWER_UP_RING_EDGES = 4;
+  localparam int  NEVER = 1 << 30;
+  localparam int  MAX_CANDIDATES = 400;
+
+  real  period_ns;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire  [7:0] scan_out;
+
+  logic [3:0]   disp_valid;
+  logic [63:0]  disp_opcode;
+  logic [255:0] disp_imm;
+  logic [31:0]  disp_src1_tag;
+  logic [31:0]  disp_src2_tag;
+  logic [3:0]   disp_src1_ready;
+  logic [3:0]   disp_src2_ready;
+  logic [31:0]  disp_dst_tag;
+  logic [3:0]   disp_dst_valid;
+  logic [11:0]  disp_flag_read;
+  logic [11:0]  disp_flag_write;
+  logic [7:0]   disp_latency;
+  logic [35:0]  disp_rob_id;
+  logic [23:0]  disp_ckpt_id;
+  logic [3:0]   disp_ckpt_take;
+  wire          disp_ready;
+  wire  [19:0]  crd_count;
+
+  wire  [3:0]   iss_valid;
+  wire  [63:0]  iss_opcode;
+  wire  [255:0] iss_imm;
+  wire  [31:0]  iss_src1_tag;
+  wire  [31:0]  iss_src2_tag;
+  wire  [31:0]  iss_dst_tag;
+  wire  [3:0]   iss_dst_valid;
+  wire  [83:0]  iss_flag_src_tag;
+  wire  [11:0]  iss_flag_src_used;
+  wire  [27:0]  iss_flag_dst_tag;
+  wire  [11:0]  iss_flag_write;
+  wire  [35:0]  iss_rob_id;
+  wire  [23:0]  iss_ckpt_id;
+  wire  [7:0]   iss_latency;
+
+  logic [1:0]   ld_valid;
+  logic [15:0]  ld_tag;
+  logic [1:0]   ld_cancel;
+  logic         fl_valid;
+  logic         fl_all;
+  logic [8:0]   fl_rob_id;
+  logic [5:0]   fl_ckpt_id;
+  logic [3:0]   rt_valid;
+  logic [11:0]  rt_flag_write;
+  logic [27:0]  rt_flag_tag;
+
+  logic         ring_in_valid;
+  logic         ring_in_write;
+  logic [7:0]   ring_in_addr;
+  logic [15:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire          ring_out_write;
+  wire  [7:0]   ring_out_addr;
+  wire  [15:0]  ring_out_data;
+
+  isq dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .disp_valid       (disp_valid),
+    .disp_opcode      (disp_opcode),
+    .disp_imm         (disp_imm),
+    .disp_src1_tag    (disp_src1_tag),
+    .disp_src2_tag    (disp_src2_tag),
+    .disp_src1_ready  (disp_src1_ready),
+    .disp_src2_ready  (disp_src2_ready),
+    .disp_dst_tag     (disp_dst_tag),
+    .disp_dst_valid   (disp_dst_valid),
+    .disp_flag_read   (disp_flag_read),
+    .disp_flag_write  (disp_flag_write),
+    .disp_latency     (disp_latency),
+    .disp_rob_id      (disp_rob_id),
+    .disp_ckpt_id     (disp_ckpt_id),
+    .disp_ckpt_take   (disp_ckpt_take),
+    .disp_ready       (disp_ready),
+    .crd_count        (crd_count),
+    .iss_valid        (iss_valid),
+    .iss_opcode       (iss_opcode),
+    .iss_imm          (iss_imm),
+    .iss_src1_tag     (iss_src1_tag),
+    .iss_src2_tag     (iss_src2_tag),
+    .iss_dst_tag      (iss_dst_tag),
+    .iss_dst_valid    (iss_dst_valid),
+    .iss_flag_src_tag (iss_flag_src_tag),
+    .iss_flag_src_used(iss_flag_src_used),
+    .iss_flag_dst_tag (iss_flag_dst_tag),
+    .iss_flag_write   (iss_flag_write),
+    .iss_rob_id       (iss_rob_id),
+    .iss_ckpt_id      (iss_ckpt_id),
+    .iss_latency      (iss_latency),
+    .ld_valid         (ld_valid),
+    .ld_tag           (ld_tag),
+    .ld_cancel        (ld_cancel),
+    .fl_valid         (fl_valid),
+    .fl_all           (fl_all),
+    .fl_rob_id        (fl_rob_id),
+    .fl_ckpt_id       (fl_ckpt_id),
+    .rt_valid         (rt_valid),
+    .rt_flag_write    (rt_flag_write),
+    .rt_flag_tag      (rt_flag_tag),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_write    (ring_in_write),
+    .ring_in_addr     (ring_in_addr),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_write   (ring_out_write),
+    .ring_out_addr    (ring_out_addr),
+    .ring_out_data    (ring_out_data)
+  );
+
+  // environment records
+
+  typedef struct {
+    int          id;
+    int          queue;
+    logic [8:0]  rob;
+    logic [15:0] opcode;
+    logic [63:0] imm;
+    logic [15:0] src_tag;
+    logic [1:0]  src_ready;
+    int          src_producer [2];
+    logic [7:0]  dst;
+    logic        dst_valid;
+    logic [2:0]  flag_read;
+    logic [2:0]  flag_write;
+    int          latency;
+    logic [5:0]  ckpt_id;
+    logic        ckpt_take;
+    int          flag_source [3];
+    int          present;
+    int          issued;
+    bit          removed;
+    bit          retired;
+    logic [6:0]  flag_dst_seen;
+    int          label;
+  } uop_t;
+
+  typedef struct {
+    int         id;
+    logic [8:0] rob;
+    logic [7:0] tag;
+    int         next_present;
+    int         ready_at;
+    bit         removed;
+    bit         done;
+    int         label;
+    int         present_cycle [$];
+    int         present_port [$];
+    bit         present_cancelled [$];
+  } load_t;
+
+  typedef struct {
+    bit is_load;
+    int id;
+  } rob_entry_t;
+
+  typedef struct packed {
+    logic [15:0] opcode;
+    logic [63:0] imm;
+    logic [7:0]  src1;
+    logic [7:0]  src2;
+    logic [7:0]  dst;
+    logic        dst_valid;
+    logic [20:0] flag_src_tag;
+    logic [2:0]  flag_src_used;
+    logic [6:0]  flag_dst_tag;
+    logic [2:0]  flag_write;
+    logic [8:0]  rob_id;
+    logic [5:0]  ckpt_id;
+    logic [1:0]  latency;
+  } port_t;
+
+  typedef struct {
+    int  limit [4];
+    bit  spec;
+    real time_changed;
+    real deadline;
+    string cause;
+  } ring_value_t;
+
+  // directed micro-op, placed in its queue's slot from its cycle on
+  typedef struct {
+    int cycle;
+    int queue;
+    int label;
+    int latency;
+    bit dst_valid;
+    bit [2:0] flag_read;
+    bit [2:0] flag_write;
+    bit ckpt_take;
+    int src_label [2];
+  } plan_uop_t;
+
+  typedef struct {
+    int cycle;
+    int label;
+    int port;
+    bit cancel;
+  } plan_load_t;
+
+  typedef struct {
+    int  cycle;
+    bit  write;
+    logic [7:0] addr;
+    logic [15:0] data;
+  } plan_ring_t;
+
+  localparam int LOAD_LABEL = 10000;
+
+  // run control
+  string test;
+  int    seed;
+  bit    verbose;
+  int    depth;
+  int    cycle;
+  int    stop_cycle;
+  int    watchdog_cycles;
+  bit    draining;
+  int    drain_quiet;
+  bit    finished;
+  int    last_issue_cycle;
+
+  // stimulus knobs
+  int  p_slot;
+  int  p_dep_alu;
+  int  p_dep_load;
+  int  p_dst;
+  int  p_flag_full;
+  int  p_flag_partial;
+  int  p_flag_read;
+  int  p_branch;
+  int  p_fused_branch;
+  int  p_load;
+  int  load_delay_min;
+  int  load_delay_max;
+  int  p_cancel;
+  int  p_same_tag;
+  int  p_replay_now;
+  int  p_flush;
+  int  p_flush_all;
+  int  p_flush_again;
+  int  p_retire;
+  int  retire_lag;
+  int  lat_weight [4];
+  int  queue_latency [4];
+  bit  fixed_latency;
+  bit  dispatch_on;
+  bit  loads_on;
+  int  recent_window;
+  int  recent_load_window;
+
+  // environment state
+  uop_t        uops [int];
+  load_t       loads [int];
+  rob_entry_t  rob [$];
+  int          next_id;
+  logic [8:0]  next_rob;
+  logic [8:0]  last_retired_rob;
+  int          rename_credits [4];
+  int          tag_owner [256];
+  int          tag_ready_at [256];
+  int          tag_cool [256];
+  int          tag_refs [256];
+  int          last_writer [3];
+  int          arch_writer [3];
+  int          epoch_writer;
+  int          ckpt_free [$];
+  int          current_ckpt;
+  int          recent_alu [$];
+  int          recent_loads [$];
+  int          reg_of [int];
+  int          holder [128];
+  int          freed_at [128];
+  int          port_load_prev [2];
+  int          load_pending [$];
+  bit          dispatched_since_reset;
+  bit          first_after_reset;
+  int          audit_state;
+  bit          flushed_last;
+  int          last_flush_cut;
+  int          label_id [int];
+  plan_uop_t   plan [$];
+  plan_load_t  plan_loads [$];
+  plan_ring_t  plan_ring [$];
+  port_t       prev_port [4];
+  bit          reset_acted;
+  bit          core_in_reset;
+  int          core_release_cycle;
+  int          core_reset_start;
+  int          core_reset_length;
+
+  // model candidates and the ring values they may hold
+  isq_model    cands [$];
+  ring_value_t ring_hist [$];
+  int          ring_regs [5];
+  int          ring_phase;
+  int          ring_edge;
+  logic        ring_pkt_valid;
+  logic        ring_pkt_write;
+  logic [7:0]  ring_pkt_addr;
+  logic [15:0] ring_pkt_data;
+  int          ring_reads;
+  int          ring_reset_start;
+  int          ring_reset_length;
+  real         core_release_time;
+
+  // statistics and figures
+  int  stat_accepted;
+  int  stat_issued;
+  int  stat_cancels;
+  int  stat_flushes;
+  int  stat_full_flushes;
+  int  stat_retired;
+  int  stat_loads;
+  int  stat_load_cancels;
+  int  stat_max_candidates;
+  int  stat_ring_changes;
+  int  window_start;
+  int  window_end;
+  int  window_accepted;
+  int  window_issued;
+  int  latency_max;
+  int  gap_max;
+  int  r5_max_wait;
+  int  r5_count;
+  int  wake_checks;
+  int  audit_count;
+  int  audit_free;
+  int  stat_flush_dispatch;
+  int  stat_flush_retire;
+  int  stat_flush_cancel;
+  int  stat_flush_again;
+  bit  flushed_before;
+  int  absorbed_limit [4];
+  bit  absorbed [4];
+  int  stall_ready;
+  int  stall_credit;
+  int  stall_rob;
+
+  // helpers
+
+  function automatic int rnd(int n);
+    return (n <= 1) ? 0 : int'($urandom % n);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom % 100) < percent;
+  endfunction
+
+  function automatic int range(int low, int high);
+    return low + rnd(high - low + 1);
+  endfunction
+
+  function automatic void fail(string what);
+    if (finished) return;
+    finished = 1;
+    $display("BENCH FAIL cycle %0d test %s: %s", cycle, test, what);
+    $finish;
+  endfunction
+
+  function automatic port_t port_of(int k);
+    port_t p;
+    p.opcode = iss_opcode[16*k +: 16];
+    p.imm = iss_imm[64*k +: 64];
+    p.src1 = iss_src1_tag[8*k +: 8];
+    p.src2 = iss_src2_tag[8*k +: 8];
+    p.dst = iss_dst_tag[8*k +: 8];
+    p.dst_valid = iss_dst_valid[k];
+    p.flag_src_tag = iss_flag_src_tag[21*k +: 21];
+    p.flag_src_used = iss_flag_src_used[3*k +: 3];
+    p.flag_dst_tag = iss_flag_dst_tag[7*k +: 7];
+    p.flag_write = iss_flag_write[3*k +: 3];
+    p.rob_id = iss_rob_id[9*k +: 9];
+    p.ckpt_id = iss_ckpt_id[6*k +: 6];
+    p.latency = iss_latency[2*k +: 2];
+    return p;
+  endfunction
+
+  function automatic logic [2:0] flag_used(logic [2:0] read, logic [2:0] write);
+    return read | ((write != 0) ? ~write : 3'b000);
+  endfunction
+
+  // stimulus profiles
+
+  function automatic void set_profile(string name);
+    p_slot = 70;
+    p_dep_alu = 35;
+    p_dep_load = 12;
+    p_dst = 80;
+    p_flag_full = 45;
+    p_flag_partial = 10;
+    p_flag_read = 25;
+    p_branch = 25;
+    p_fused_branch = 30;
+    p_load = 40;
+    load_delay_min = 1;
+    load_delay_max = 8;
+    p_cancel = 20;
+    p_same_tag = 5;
+    p_replay_now = 20;
+    p_flush = 0;
+    p_flush_all = 0;
+    p_flush_again = 0;
+    p_retire = 90;
+    retire_lag = 0;
+    lat_weight = '{60, 15, 12, 13};
+    queue_latency = '{1, 1, 2, 3};
+    fixed_latency = 0;
+    dispatch_on = 1;
+    loads_on = 1;
+    recent_window = 16;
+    recent_load_window = 8;
+    case (name)
+      "workload": begin
+        p_slot = 100;
+        p_dep_alu = 30;
+        p_dep_load = 10;
+        p_flag_full = 50;
+        p_flag_partial = 4;
+        p_flag_read = 10;
+        p_branch = 30;
+        p_load = 50;
+        load_delay_min = 2;
+        load_delay_max = 6;
+        p_cancel = 0;
+        p_same_tag = 0;
+        p_retire = 100;
+        fixed_latency = 1;
+        recent_window = 48;
+      end
+      "quiet": begin
+        dispatch_on = 0;
+        loads_on = 0;
+        p_cancel = 0;
+        p_retire = 100;
+      end
+      "flush": begin
+        p_slot = 85;
+        p_flush = 6;
+        p_flush_all = 15;
+        p_flush_again = 40;
+        p_cancel = 25;
+      end
+      "drain": begin
+        p_slot = 100;
+        p_flag_full = 100;
+        p_flag_partial = 0;
+        p_flag_read = 0;
+        p_branch = 0;
+        p_dep_alu = 10;
+        p_dep_load = 0;
+        p_load = 0;
+        loads_on = 0;
+        p_retire = 0;
+      end
+      "ring": begin
+        p_slot = 80;
+        p_load = 90;
+        p_dep_load = 30;
+        p_cancel = 35;
+        p_same_tag = 10;
+        load_delay_min = 0;
+        load_delay_max = 4;
+      end
+      "random": begin
+        p_slot = range(40, 95);
+        p_dep_alu = range(15, 50);
+        p_dep_load = range(5, 30);
+        p_load = range(20, 90);
+        p_cancel = range(5, 40);
+        p_flush = range(1, 6);
+        p_flush_all = range(5, 25);
+        p_flush_again = 30;
+        p_retire = range(50, 100);
+        p_same_tag = 8;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // integer tags
+
+  function automatic int alloc_tag(int owner);
+    int tag;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      tag = rnd(256);
+      if (tag_free(tag)) begin
+        tag_owner[tag] = owner;
+        tag_ready_at[tag] = NEVER;
+        tag_cool[tag] = NEVER;
+        return tag;
+      end
+    end
+    for (tag = 0; tag < 256; tag++)
+      if (tag_free(tag)) begin
+        tag_owner[tag] = owner;
+        tag_ready_at[tag] = NEVER;
+        tag_cool[tag] = NEVER;
+        return tag;
+      end
+    return -1;
+  endfunction
+
+  function automatic bit tag_free(int tag);
+    return tag_refs[tag] == 0 && tag_cool[tag] <= cycle;
+  endfunction
+
+  function automatic bit tags_available(int count);
+    int n;
+    n = 0;
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_free(tag)) begin
+        n++;
+        if (n >= count) return 1;
+      end
+    return 0;
+  endfunction
+
+  // a tag with no producer in flight
+  function automatic int arch_tag();
+    int tag;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      tag = rnd(256);
+      if (tag_owner[tag] < 0 || tag_ready_at[tag] <= cycle) return tag;
+    end
+    for (tag = 0; tag < 256; tag++)
+      if (tag_owner[tag] < 0 || tag_ready_at[tag] <= cycle) return tag;
+    return 0;
+  endfunction
+
+  // flag register identity
+
+  function automatic void bind_flag(int writer, int register, string where);
+    if (reg_of.exists(writer)) begin
+      if (reg_of[writer] != register)
+        fail($sformatf("%s: flag register %0d, but writer %0d was seen with register %0d", where, register, writer, reg_of[writer]));
+      return;
+    end
+    if (holder[register] != NEVER)
+      fail($sformatf("%s: flag register %0d handed to writer %0d while held by writer %0d", where, register, writer, holder[register]));
+    if (writer >= 0 && uops.exists(writer) && freed_at[register] >= uops[writer].present + 1)
+      fail($sformatf("%s: flag register %0d handed to writer %0d (allocated in cycle %0d) before it came back in cycle %0d",
+                     where, register, writer, uops[writer].present + 1, freed_at[register]));
+    reg_of[writer] = register;
+    holder[register] = writer;
+  endfunction
+
+  function automatic void release_flag(int writer, int when);
+    int register;
+    if (!reg_of.exists(writer)) return;
+    register = reg_of[writer];
+    if (holder[register] == writer) begin
+      holder[register] = NEVER;
+      freed_at[register] = when;
+    end
+  endfunction
+
+  function automatic bit arch_holds(int writer);
+    return arch_writer[0] == writer || arch_writer[1] == writer || arch_writer[2] == writer;
+  endfunction
+
+  // ring values seen by the core
+
+  function automatic void ring_push(string cause, real when, real deadline);
+    ring_value_t v;
+    for (int k = 0; k < 4; k++) v.limit[k] = ring_regs[k];
+    v.spec = ring_regs[4][0];
+    v.time_changed = when;
+    v.deadline = deadline;
+    v.cause = cause;
+    ring_hist.push_back(v);
+    stat_ring_changes++;
+  endfunction
+
+  // reset of the environment together with the core
+
+  function automatic void core_reset_env();
+    foreach (uops[id])
+      if (uops[id].issued < 0 && !uops[id].removed) uops[id].removed = 1;
+    rob.delete();
+    foreach (loads[id]) loads[id].removed = 1;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_owner[tag] = -1;
+      tag_ready_at[tag] = 0;
+      tag_cool[tag] = 0;
+      tag_refs[tag] = 0;
+    end
+    for (int k = 0; k < 4; k++) rename_credits[k] = 0;
+    epoch_writer--;
+    for (int g = 0; g < 3; g++) begin
+      last_writer[g] = epoch_writer;
+      arch_writer[g] = epoch_writer;
+    end
+    for (int r = 0; r < 128; r++) begin
+      holder[r] = NEVER;
+      freed_at[r] = cycle;
+    end
+    reg_of[epoch_writer] = 0;
+    holder[0] = epoch_writer;
+    ckpt_free.delete();
+    for (int c = 0; c < 64; c++) ckpt_free.push_back(c);
+    current_ckpt = 0;
+    recent_alu.delete();
+    recent_loads.delete();
+    port_load_prev = '{-1, -1};
+    load_pending.delete();
+    dispatched_since_reset = 0;
+    first_after_reset = 1;
+    flushed_last = 0;
+    plan.delete();
+    plan_loads.delete();
+    for (int k = 0; k < 4; k++) prev_port[k] = '0;
+  endfunction
+
+  // micro-op creation
+
+  function automatic int new_load(int label);
+    load_t l;
+    int tag;
+    tag = alloc_tag(next_id);
+    if (tag < 0) return -1;
+    l.id = next_id++;
+    l.rob = next_rob;
+    next_rob = next_rob + 1;
+    l.tag = tag[7:0];
+    l.next_present = cycle + range(load_delay_min, load_delay_max);
+    l.ready_at = NEVER;
+    l.removed = 0;
+    l.done = 0;
+    l.label = label;
+    if (label >= 0) l.next_present = NEVER;
+    load_pending.push_back(next_id - 1);
+    tag_owner[tag] = l.id;
+    loads[l.id] = l;
+    rob.push_back('{is_load: 1, id: l.id});
+    recent_loads.push_back(l.id);
+    if (recent_loads.size() > recent_load_window) void'(recent_loads.pop_front());
+    if (label >= 0) label_id[label] = l.id;
+    stat_loads++;
+    return l.id;
+  endfunction
+
+  function automatic void pick_source(ref uop_t u, input int s, input int want_label);
+    int producer;
+    int tag;
+    bit ready;
+    producer = -1;
+    if (want_label >= LOAD_LABEL) begin
+      if (!label_id.exists(want_label)) void'(new_load(want_label));
+      producer = label_id[want_label];
+    end else if (want_label >= 0) begin
+      producer = label_id[want_label];
+    end else if (want_label == -1) begin
+      int r;
+      r = rnd(100);
+      if (r < p_dep_load && recent_loads.size() > 0) producer = recent_loads[rnd(recent_loads.size())];
+      else if (r < p_dep_load + p_dep_alu && recent_alu.size() > 0) producer = recent_alu[rnd(recent_alu.size())];
+    end
+    if (producer >= 0 && loads.exists(producer)) begin
+      if (loads[producer].removed || tag_owner[loads[producer].tag] != producer) producer = -1;
+    end else if (producer >= 0) begin
+      if (!uops.exists(producer) || uops[producer].removed || !uops[producer].dst_valid || tag_owner[uops[producer].dst] != producer)
+        producer = -1;
+    end
+    if (producer < 0) begin
+      tag = arch_tag();
+      ready = 1;
+    end else if (loads.exists(producer)) begin
+      tag = loads[producer].tag;
+      ready = cycle >= loads[producer].ready_at;
+    end else begin
+      tag = uops[producer].dst;
+      ready = uops[producer].issued >= 0 && uops[producer].issued < cycle;
+    end
+    if (ready) producer = -1;
+    u.src_tag[8*s +: 8] = tag[7:0];
+    u.src_ready[s] = ready;
+    u.src_producer[s] = producer;
+    if (!ready) tag_refs[tag]++;
+  endfunction
+
+  function automatic int choose_latency(int q);
+    int r;
+    if (fixed_latency) return queue_latency[q];
+    r = rnd(100);
+    if (r < lat_weight[0]) return 1;
+    if (r < lat_weight[0] + lat_weight[1]) return 2;
+    if (r < lat_weight[0] + lat_weight[1] + lat_weight[2]) return 3;
+    return 4;
+  endfunction
+
+  // a micro-op of queue q, random unless a plan entry gives its shape
+  function automatic int make_uop(int q, bit planned, plan_uop_t p, bit allow_branch);
+    uop_t u;
+    int   r;
+    u.id = next_id++;
+    u.queue = q;
+    u.rob = next_rob;
+    next_rob = next_rob + 1;
+    u.opcode = $urandom;
+    u.imm = {$urandom, $urandom};
+    u.present = cycle;
+    u.issued = -1;
+    u.removed = 0;
+    u.retired = 0;
+    u.flag_dst_seen = 0;
+    u.label = planned ? p.label : -1;
+    u.src_tag = 0;
+    u.src_ready = 0;
+    if (planned) begin
+      u.latency = p.latency;
+      u.ckpt_take = p.ckpt_take;
+      u.flag_read = p.flag_read;
+      u.flag_write = p.flag_write;
+      u.dst_valid = p.dst_valid;
+      for (int s = 0; s < 2; s++) pick_source(u, s, p.src_label[s]);
+    end else begin
+      u.ckpt_take = allow_branch && chance(p_branch) && ckpt_free.size() > 0 && (!fixed_latency || queue_latency[q] == 1);
+      if (u.ckpt_take) begin
+        u.latency = 1;
+        u.dst_valid = 0;
+        u.flag_read = 3'(range(1, 7));
+        u.flag_write = chance(p_fused_branch) ? 3'b111 : 3'b000;
+      end else begin
+        u.latency = choose_latency(q);
+        u.dst_valid = chance(p_dst);
+        r = rnd(100);
+        if (r < p_flag_full) u.flag_write = 3'b111;
+        else if (r < p_flag_full + p_flag_partial) u.flag_write = 3'(range(1, 6));
+        else u.flag_write = 3'b000;
+        u.flag_read = chance(p_flag_read) ? 3'(range(1, 7)) : 3'b000;
+        if (u.latency > 1 && !u.dst_valid && u.flag_write == 0) u.dst_valid = 1;
+      end
+      for (int s = 0; s < 2; s++) pick_source(u, s, -1);
+    end
+    if (u.dst_valid) begin
+      int tag;
+      tag = alloc_tag(u.id);
+      if (tag < 0) begin
+        fail("testbench ran out of integer tags");
+        tag = 0;
+      end
+      u.dst = tag[7:0];
+    end else u.dst = $urandom;
+    if (u.ckpt_take) begin
+      int pick;
+      pick = rnd(ckpt_free.size());
+      u.ckpt_id = ckpt_free[pick];
+      ckpt_free.delete(pick);
+      current_ckpt = u.ckpt_id;
+    end else u.ckpt_id = current_ckpt;
+    for (int g = 0; g < 3; g++) u.flag_source[g] = last_writer[g];
+    for (int g = 0; g < 3; g++) if (u.flag_write[g]) last_writer[g] = u.id;
+    uops[u.id] = u;
+    rob.push_back('{is_load: 0, id: u.id});
+    if (u.dst_valid) begin
+      recent_alu.push_back(u.id);
+      if (recent_alu.size() > recent_window) void'(recent_alu.pop_front());
+    end
+    if (u.label >= 0) label_id[u.label] = u.id;
+    return u.id;
+  endfunction
+
+  // dispatch of one group
+
+  uop_desc_t group_desc [4];
+  logic [3:0] group_valid;
+  bit         group_accepted;
+
+  function automatic void drive_group(int ids [4]);
+    disp_valid = 0;
+    disp_opcode = {$urandom, $urandom};
+    disp_imm = {8{$urandom}};
+    disp_src1_tag = $urandom;
+    disp_src2_tag = $urandom;
+    disp_src1_ready = $urandom;
+    disp_src2_ready = $urandom;
+    disp_dst_tag = $urandom;
+    disp_dst_valid = $urandom;
+    disp_flag_read = $urandom;
+    disp_flag_write = $urandom;
+    disp_latency = $urandom;
+    disp_rob_id = {$urandom, $urandom};
+    disp_ckpt_id = $urandom;
+    disp_ckpt_take = $urandom;
+    for (int k = 0; k < 4; k++) begin
+      if (ids[k] >= 0) begin
+        uop_t u;
+        u = uops[ids[k]];
+        disp_valid[k] = 1;
+        disp_opcode[16*k +: 16] = u.opcode;
+        disp_imm[64*k +: 64] = u.imm;
+        disp_src1_tag[8*k +: 8] = u.src_tag[7:0];
+        disp_src2_tag[8*k +: 8] = u.src_tag[15:8];
+        disp_src1_ready[k] = u.src_ready[0];
+        disp_src2_ready[k] = u.src_ready[1];
+        disp_dst_tag[8*k +: 8] = u.dst;
+        disp_dst_valid[k] = u.dst_valid;
+        disp_flag_read[3*k +: 3] = u.flag_read;
+        disp_flag_write[3*k +: 3] = u.flag_write;
+        disp_latency[2*k +: 2] = 2'(u.latency - 1);
+        disp_rob_id[9*k +: 9] = u.rob;
+        disp_ckpt_id[6*k +: 6] = u.ckpt_id;
+        disp_ckpt_take[k] = u.ckpt_take;
+      end else begin
+        disp_ckpt_take[k] = 0;
+      end
+    end
+  endfunction
+
+  function automatic bit plan_sources_known(plan_uop_t p, int chosen [4], int q);
+    for (int s = 0; s < 2; s++) begin
+      bit known;
+      if (p.src_label[s] < 0 || p.src_label[s] >= LOAD_LABEL) continue;
+      known = label_id.exists(p.src_label[s]);
+      for (int k = 0; k < q; k++)
+        if (chosen[k] >= 0 && plan[chosen[k]].label == p.src_label[s]) known = 1;
+      if (!known) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void gen_dispatch();
+    int  ids [4];
+    bit  branch_done;
+    ids = '{-1, -1, -1, -1};
+    group_valid = 0;
+    group_accepted = 0;
+    branch_done = 0;
+    if (disp_ready !== 1'b1 || rst_n == 0) begin
+      if (cycle >= window_start && cycle < window_end) stall_ready++;
+      drive_group(ids);
+      return;
+    end
+    group_accepted = 1;
+    if (cycle >= window_start && cycle < window_end) begin
+      if (rob.size() >= 230 || !tags_available(12)) stall_rob++;
+      for (int k = 0; k < 4; k++) if (rename_credits[k] == 0) stall_credit++;
+    end
+    if (rob.size() < 230 && tags_available(12)) begin
+      bit        want [4];
+      bit        planned [4];
+      plan_uop_t shape [4];
+      int        plan_index [4];
+      want = '{0, 0, 0, 0};
+      planned = '{0, 0, 0, 0};
+      plan_index = '{-1, -1, -1, -1};
+      for (int k = 0; k < 4; k++) begin
+        if (rename_credits[k] == 0) continue;
+        foreach (plan[i]) begin
+          if (plan[i].queue != k || plan[i].cycle > cycle) continue;
+          if (plan[i].ckpt_take && ckpt_free.size() == 0) break;
+          if (plan_sources_known(plan[i], plan_index, k)) plan_index[k] = i;
+          break;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (plan_index[k] >= 0) begin
+          want[k] = 1;
+          planned[k] = 1;
+          shape[k] = plan[plan_index[k]];
+        end else if (dispatch_on && !draining && rename_credits[k] > 0 && (first_after_reset || chance(p_slot))) want[k] = 1;
+      end
+      begin
+        int gone [$];
+        for (int k = 0; k < 4; k++) if (plan_index[k] >= 0) gone.push_back(plan_index[k]);
+        gone.sort();
+        for (int i = gone.size() - 1; i >= 0; i--) plan.delete(gone[i]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (!want[k]) continue;
+        if (loads_on && !draining && !planned[k] && chance(p_load / 4)) void'(new_load(-1));
+        ids[k] = make_uop(k, planned[k], shape[k], !branch_done);
+        if (uops[ids[k]].ckpt_take) branch_done = 1;
+        rename_credits[k]--;
+        group_valid[k] = 1;
+      end
+      first_after_reset = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (ids[k] >= 0) begin
+        uop_t u;
+        u = uops[ids[k]];
+        group_desc[k].id = u.id;
+        group_desc[k].latency = u.latency;
+        group_desc[k].dst_valid = u.dst_valid;
+        group_desc[k].dst = u.dst;
+        group_desc[k].flag_writer = u.flag_write != 0;
+        group_desc[k].src_tag = u.src_tag;
+        group_desc[k].src_ready = u.src_ready;
+        group_desc[k].flag_used = flag_used(u.flag_read, u.flag_write);
+        for (int g = 0; g < 3; g++) group_desc[k].flag_source[g] = u.flag_source[g];
+        stat_accepted++;
+        if (cycle >= window_start && cycle < window_end) window_accepted++;
+        if (audit_state == 1 && u.flag_write != 0) audit_count++;
+        dispatched_since_reset = 1;
+      end
+    end
+    drive_group(ids);
+  endfunction
+
+  // load port driving
+
+  logic [1:0]  cur_ld_valid;
+  logic [15:0] cur_ld_tag;
+  logic [1:0]  cur_ld_cancel;
+
+  function automatic void gen_loads();
+    int chosen [2];
+    int previous [$];
+    cur_ld_valid = 0;
+    cur_ld_tag = $urandom;
+    cur_ld_cancel = 0;
+    chosen = '{-1, -1};
+
+    // cancels for the tags of the previous cycle
+    for (int j = 0; j < 2; j++) begin
+      int id;
+      bit cancel;
+      id = port_load_prev[j];
+      if (id < 0) continue;
+      cancel = 0;
+      if (loads[id].label >= 0) begin
+        foreach (plan_loads[i])
+          if (plan_loads[i].cycle == cycle - 1 && plan_loads[i].port == j && plan_loads[i].label == loads[id].label)
+            cancel = plan_loads[i].cancel;
+      end else if (!draining) cancel = chance(p_cancel);
+      cur_ld_cancel[j] = cancel;
+      for (int p = 0; p < loads[id].present_cycle.size(); p++)
+        if (loads[id].present_cycle[p] == cycle - 1 && loads[id].present_port[p] == j) loads[id].present_cancelled[p] = cancel;
+      if (cancel) stat_load_cancels++;
+      if (previous.size() == 0 || previous[0] != id) previous.push_back(id);
+    end
+    foreach (previous[i]) begin
+      int id;
+      bit ok;
+      id = previous[i];
+      ok = 0;
+      for (int p = 0; p < loads[id].present_cycle.size(); p++)
+        if (loads[id].present_cycle[p] == cycle - 1 && !loads[id].present_cancelled[p]) ok = 1;
+      if (ok && !loads[id].done) begin
+        loads[id].done = 1;
+        loads[id].ready_at = cycle + 1;
+        tag_ready_at[loads[id].tag] = cycle + 1;
+      end
+      if (loads[id].done) tag_cool[loads[id].tag] = cycle + 8;
+      else if (loads[id].label < 0) loads[id].next_present = cycle + (chance(p_replay_now) ? 0 : range(1, 6));
+    end
+    for (int i = load_pending.size() - 1; i >= 0; i--)
+      if (loads[load_pending[i]].done || loads[load_pending[i]].removed) load_pending.delete(i);
+
+    // presentations of this cycle
+    if (!core_in_reset && dispatched_since_reset) begin
+      foreach (plan_loads[i]) begin
+        int id;
+        if (plan_loads[i].cycle != cycle) continue;
+        if (!label_id.exists(plan_loads[i].label)) void'(new_load(plan_loads[i].label));
+        id = label_id[plan_loads[i].label];
+        if (!loads[id].removed && !loads[id].done) chosen[plan_loads[i].port] = id;
+      end
+      foreach (load_pending[i]) begin
+        int id;
+        int j;
+        id = load_pending[i];
+        if (loads[id].label >= 0 || loads[id].next_present > cycle) continue;
+        if (chosen[0] == id || chosen[1] == id) continue;
+        j = rnd(2);
+        if (chosen[j] >= 0) j = 1 - j;
+        if (chosen[j] >= 0) break;
+        chosen[j] = id;
+        if (!draining && chance(p_same_tag) && chosen[1 - j] < 0) chosen[1 - j] = id;
+      end
+    end
+    for (int j = 0; j < 2; j++) begin
+      port_load_prev[j] = chosen[j];
+      if (chosen[j] >= 0) begin
+        int id;
+        id = chosen[j];
+        cur_ld_valid[j] = 1;
+        cur_ld_tag[8*j +: 8] = loads[id].tag;
+        loads[id].present_cycle.push_back(cycle);
+        loads[id].present_port.push_back(j);
+        loads[id].present_cancelled.push_back(0);
+        loads[id].next_present = NEVER;
+        tag_cool[loads[id].tag] = NEVER;
+      end
+    end
+  endfunction
+
+  // retirement and flush
+
+  logic [3:0]  cur_rt_valid;
+  logic [11:0] cur_rt_write;
+  logic [27:0] cur_rt_tag;
+  int          cur_rt_ids [4];
+  int          cur_rt_count;
+  logic        cur_fl_valid;
+  logic        cur_fl_all;
+  int          cur_fl_cut;
+
+  function automatic void gen_flush();
+    int branches [$];
+    cur_fl_valid = 0;
+    cur_fl_all = 0;
+    cur_fl_cut = 0;
+    if (core_in_reset || !dispatched_since_reset || draining) return;
+    if (!(flushed_last ? chance(p_flush_again) : chance(p_flush))) return;
+    foreach (rob[i]) begin
+      if (rob[i].is_load) continue;
+      if (!uops[rob[i].id].ckpt_take || uops[rob[i].id].issued < 0) continue;
+      if (flushed_last && rob[i].id >= last_flush_cut) continue;
+      branches.push_back(rob[i].id);
+    end
+    if (chance(p_flush_all) && !flushed_last) begin
+      cur_fl_valid = 1;
+      cur_fl_all = 1;
+      cur_fl_cut = -1;
+      return;
+    end
+    if (branches.size() == 0) return;
+    cur_fl_valid = 1;
+    cur_fl_cut = branches[rnd(branches.size())];
+  endfunction
+
+  function automatic void gen_retire();
+    cur_rt_valid = 0;
+    cur_rt_write = $urandom;
+    cur_rt_tag = $urandom;
+    cur_rt_count = 0;
+    if (core_in_reset || !dispatched_since_reset) return;
+    if (!chance(p_retire)) return;
+    while (rob.size() > 0 && cur_rt_count < 4) begin
+      rob_entry_t head;
+      head = rob[0];
+      if (head.is_load) begin
+        if (!loads[head.id].done || loads[head.id].ready_at > cycle) break;
+        void'(rob.pop_front());
+        continue;
+      end
+      if (cur_fl_valid && !cur_fl_all && head.id >= cur_fl_cut) break;
+      if (uops[head.id].issued < 0 || cycle < uops[head.id].issued + uops[head.id].latency + retire_lag) break;
+      void'(rob.pop_front());
+      retire_uop(head.id);
+    end
+  endfunction
+
+  function automatic void retire_uop(int id);
+    int n;
+    int replaced [3];
+    n = cur_rt_count++;
+    cur_rt_valid[n] = 1;
+    cur_rt_write[3*n +: 3] = uops[id].flag_write;
+    cur_rt_tag[7*n +: 7] = uops[id].flag_dst_seen;
+    cur_rt_ids[n] = id;
+    uops[id].retired = 1;
+    last_retired_rob = uops[id].rob;
+    stat_retired++;
+    if (uops[id].ckpt_take) ckpt_free.push_back(uops[id].ckpt_id);
+    for (int g = 0; g < 3; g++) replaced[g] = arch_writer[g];
+    for (int g = 0; g < 3; g++) if (uops[id].flag_write[g]) arch_writer[g] = id;
+    for (int g = 0; g < 3; g++)
+      if (replaced[g] != id && !arch_holds(replaced[g])) release_flag(replaced[g], cycle);
+  endfunction
+
+  function automatic void apply_flush();
+    rob_entry_t kept [$];
+    bit cut_reached;
+    if (!cur_fl_valid) begin
+      flushed_last = 0;
+      return;
+    end
+    stat_flushes++;
+    if (cur_fl_all) stat_full_flushes++;
+    cut_reached = 0;
+    foreach (rob[i]) begin
+      bit remove;
+      remove = cur_fl_all || cut_reached;
+      if (!rob[i].is_load && rob[i].id == cur_fl_cut) cut_reached = 1;
+      if (!remove) begin
+        kept.push_back(rob[i]);
+        continue;
+      end
+      if (rob[i].is_load) begin
+        loads[rob[i].id].removed = 1;
+        if (!loads[rob[i].id].done) begin
+          tag_owner[loads[rob[i].id].tag] = -1;
+          tag_cool[loads[rob[i].id].tag] = cycle + 9;
+        end
+      end else begin
+        int id;
+        id = rob[i].id;
+        if (uops[id].ckpt_take) ckpt_free.push_back(uops[id].ckpt_id);
+        if (uops[id].flag_write != 0) release_flag(id, cycle + 1);
+        if (uops[id].issued < 0) begin
+          uops[id].removed = 1;
+          for (int s = 0; s < 2; s++)
+            if (!uops[id].src_ready[s]) tag_refs[uops[id].src_tag[8*s +: 8]]--;
+          if (uops[id].dst_valid) begin
+            tag_owner[uops[id].dst] = -1;
+            tag_cool[uops[id].dst] = cycle + 8;
+          end
+        end
+      end
+    end
+    rob = kept;
+    if (!cur_fl_all) next_rob = uops[cur_fl_cut].rob + 1;
+    for (int g = 0; g < 3; g++) begin
+      last_writer[g] = arch_writer[g];
+      foreach (rob[i])
+        if (!rob[i].is_load && uops[rob[i].id].flag_write[g]) last_writer[g] = rob[i].id;
+    end
+    current_ckpt = 0;
+    foreach (rob[i])
+      if (!rob[i].is_load && uops[rob[i].id].ckpt_take) current_ckpt = uops[rob[i].id].ckpt_id;
+    flushed_last = 1;
+    last_flush_cut = cur_fl_all ? -1 : cur_fl_cut;
+  endfunction
+
+  // outputs of the block against the model
+
+  function automatic string compare(isq_model m);
+    if (m.out_ready_low > disp_ready || m.out_ready_high < disp_ready)
+      return $sformatf("disp_ready expected %0d actual %0d", m.out_ready_low, disp_ready);
+    for (int k = 0; k < 4; k++)
+      if (crd_count[5*k +: 5] != m.out_credit[k][4:0])
+        return $sformatf("crd_count[%0d] expected %0d actual %0d", k, m.out_credit[k], crd_count[5*k +: 5]);
+    for (int k = 0; k < 4; k++) begin
+      if (iss_valid[k] != (m.out_issue[k] >= 0)) begin
+        if (m.out_issue[k] >= 0)
+          return $sformatf("iss_valid[%0d] expected 1 (rob_id %0h) actual 0", k, uops[m.out_issue[k]].rob);
+        return $sformatf("iss_valid[%0d] expected 0 actual 1 (rob_id %0h)", k, iss_rob_id[9*k +: 9]);
+      end
+      if (iss_valid[k] && iss_rob_id[9*k +: 9] != uops[m.out_issue[k]].rob)
+        return $sformatf("iss_rob_id[%0d] expected %0h actual %0h", k, uops[m.out_issue[k]].rob, iss_rob_id[9*k +: 9]);
+    end
+    return "";
+  endfunction
+
+  function automatic void check_outputs();
+    isq_model kept [$];
+    string    first;
+    first = "";
+    foreach (cands[i]) begin
+      string msg;
+      msg = compare(cands[i]);
+      if (msg == "") kept.push_back(cands[i]);
+      else if (first == "") first = msg;
+    end
+    if (kept.size() == 0) begin
+      if (cands.size() > 1) first = {first, $sformatf(" (none of %0d model candidates for the ring crossing matches)", cands.size())};
+      fail(first);
+    end
+    cands = kept;
+  endfunction
+
+  function automatic void check_hold();
+    for (int k = 0; k < 4; k++) begin
+      port_t p;
+      p = port_of(k);
+      if (!iss_valid[k] && p != prev_port[k])
+        fail($sformatf("iss_ fields of port %0d changed while iss_valid is 0 (%h to %h)", k, prev_port[k], p));
+      prev_port[k] = p;
+    end
+  endfunction
+
+  // what the block issued
+
+  function automatic void observe_issue();
+    for (int k = 0; k < 4; k++) begin
+      int    id;
+      uop_t  u;
+      port_t p;
+      port_t want;
+      if (!iss_valid[k]) continue;
+      p = port_of(k);
+      id = find_issued(k, p.rob_id);
+      if (id < 0) return;
+      u = uops[id];
+      want = p;
+      want.opcode = u.opcode;
+      want.imm = u.imm;
+      want.src1 = u.src_tag[7:0];
+      want.src2 = u.src_tag[15:8];
+      want.dst = u.dst;
+      want.dst_valid = u.dst_valid;
+      want.flag_src_used = flag_used(u.flag_read, u.flag_write);
+      want.flag_write = u.flag_write;
+      want.rob_id = u.rob;
+      want.ckpt_id = u.ckpt_id;
+      want.latency = 2'(u.latency - 1);
+      if (u.flag_write == 0) want.flag_dst_tag = 0;
+      if (p != want) begin
+        string field;
+        field = "";
+        if (p.opcode != want.opcode) field = {field, " iss_opcode"};
+        if (p.imm != want.imm) field = {field, " iss_imm"};
+        if (p.src1 != want.src1) field = {field, " iss_src1_tag"};
+        if (p.src2 != want.src2) field = {field, " iss_src2_tag"};
+        if (p.dst != want.dst) field = {field, " iss_dst_tag"};
+        if (p.dst_valid != want.dst_valid) field = {field, " iss_dst_valid"};
+        if (p.flag_src_used != want.flag_src_used) field = {field, " iss_flag_src_used"};
+        if (p.flag_write != want.flag_write) field = {field, " iss_flag_write"};
+        if (p.flag_dst_tag != want.flag_dst_tag) field = {field, " iss_flag_dst_tag"};
+        if (p.ckpt_id != want.ckpt_id) field = {field, " iss_ckpt_id"};
+        if (p.latency != want.latency) field = {field, " iss_latency"};
+        fail($sformatf("port %0d rob_id %0h payload differs in%s: expected %h actual %h", k, u.rob, field, want, p));
+      end
+      if (u.flag_write != 0) bind_flag(id, p.flag_dst_tag, $sformatf("iss_flag_dst_tag[%0d]", k));
+      for (int g = 0; g < 3; g++)
+        bind_flag(u.flag_source[g], p.flag_src_tag[7*g +: 7], $sformatf("iss_flag_src_tag[%0d] group %0d of rob_id %0h", k, g, u.rob));
+      check_sources(u);
+      uops[id].issued = cycle;
+      uops[id].flag_dst_seen = p.flag_dst_tag;
+      for (int s = 0; s < 2; s++)
+        if (!u.src_ready[s]) tag_refs[u.src_tag[8*s +: 8]]--;
+      if (u.dst_valid) begin
+        tag_ready_at[u.dst] = cycle + 1;
+        tag_cool[u.dst] = cycle + 8;
+      end
+      measure(u);
+      last_issue_cycle = cycle;
+      stat_issued++;
+      if (cycle >= window_start && cycle < window_end) window_issued++;
+    end
+  endfunction
+
+  function automatic void measure(uop_t u);
+    if (test == "latency") begin
+      if (u.label >= 100 && u.label < 200) begin
+        if (cycle - u.present > latency_max) latency_max = cycle - u.present;
+      end
+      if ((u.label >= 400 && u.label < 500) || (u.label >= 600 && u.label < 700)) begin
+        int gap;
+        gap = cycle - uops[label_id[u.label - 100]].issued;
+        if (gap > gap_max) gap_max = gap;
+      end
+    end
+    foreach (r5_label[i]) begin
+      if (u.label == r5_label[i]) begin
+        int wait_cycles;
+        wait_cycles = (cycle - 3) - (r5_tag_cycle[i] + 1);
+        if (wait_cycles > r5_max_wait) r5_max_wait = wait_cycles;
+        r5_count++;
+        if (wait_cycles > 3)
+          fail($sformatf("single-cycle rob_id %0h behind four-cycle micro-ops waited %0d cycles after it became ready", u.rob, wait_cycles));
+      end
+    end
+  endfunction
+
+  function automatic int find_issued(int k, logic [8:0] rob_id);
+    foreach (rob[i])
+      if (!rob[i].is_load && uops[rob[i].id].queue == k && uops[rob[i].id].rob == rob_id && uops[rob[i].id].issued < 0)
+        return rob[i].id;
+    foreach (uops[id])
+      if (uops[id].queue == k && uops[id].rob == rob_id && uops[id].present >= cycle - 400) begin
+        if (uops[id].removed) fail($sformatf("port %0d issued rob_id %0h that a flush or reset removed", k, rob_id));
+        else if (uops[id].issued >= 0) fail($sformatf("port %0d issued rob_id %0h a second time", k, rob_id));
+        if (finished) return -1;
+      end
+    fail($sformatf("port %0d issued rob_id %0h, which is not in flight in queue %0d", k, rob_id, k));
+    return -1;
+  endfunction
+
+  // every source was available when the micro-op was selected, independently of the model
+  function automatic void check_sources(uop_t u);
+    int select;
+    select = cycle - 3;
+    for (int s = 0; s < 2; s++) begin
+      int producer;
+      if (u.src_ready[s]) continue;
+      producer = u.src_producer[s];
+      if (loads.exists(producer)) begin
+        bit ok;
+        ok = 0;
+        for (int i = 0; i < loads[producer].present_cycle.size(); i++)
+          if (loads[producer].present_cycle[i] <= select - 1 && !loads[producer].present_cancelled[i]) ok = 1;
+        if (!ok) fail($sformatf("rob_id %0h selected in cycle %0d before load tag %0h was valid", u.rob, select, u.src_tag[8*s +: 8]));
+      end else begin
+        uop_t p;
+        p = uops[producer];
+        if (p.issued < 0 || p.issued + p.latency > cycle)
+          fail($sformatf("rob_id %0h selected in cycle %0d before its producer rob_id %0h broadcast tag %0h", u.rob, select, p.rob, p.dst));
+      end
+      wake_checks++;
+    end
+    for (int g = 0; g < 3; g++) begin
+      int w;
+      if (!flag_used(u.flag_read, u.flag_write)[g]) continue;
+      w = u.flag_source[g];
+      if (w < 0 || !uops.exists(w)) continue;
+      if (uops[w].issued < 0 || uops[w].issued + uops[w].latency > cycle)
+        fail($sformatf("rob_id %0h selected in cycle %0d before flag writer rob_id %0h broadcast", u.rob, select, uops[w].rob));
+    end
+  endfunction
+
+  // model stepping with the ring crossing candidates
+
+  function automatic void step_models();
+    step_in_t  in;
+    isq_model  next [$];
+    real       edge_time;
+    int        required;
+    longint unsigned seen [longint unsigned];
+    isq_model  merged [$];
+
+    in.rst_n = rst_n;
+    in.accept = group_accepted;
+    in.valid = group_valid;
+    for (int k = 0; k < 4; k++) in.slot[k] = group_desc[k];
+    in.ld_valid = cur_ld_valid;
+    in.ld_tag = cur_ld_tag;
+    in.ld_cancel = cur_ld_cancel;
+    in.fl_valid = cur_fl_valid;
+    in.fl_all = cur_fl_all;
+    in.fl_cut = cur_fl_cut;
+    in.rt_count = cur_rt_count;
+    for (int r = 0; r < 4; r++) in.rt_id[r] = cur_rt_ids[r];
+    in.rt_flag_write = cur_rt_write;
+
+    edge_time = $realtime - period_ns / 2.0;
+    required = -1;
+    foreach (ring_hist[j])
+      if (ring_hist[j].deadline < edge_time) required = j;
+
+    foreach (cands[i]) begin
+      isq_model m;
+      m = cands[i];
+      if (m.active()) begin
+        for (int j = m.copy_index + 1; j < ring_hist.size(); j++) begin
+          if (ring_hist[j].time_changed >= edge_time) break;
+          if (j >= required) begin
+            isq_model c;
+            c = m.copy();
+            c.set_copy(j, ring_hist[j].limit, ring_hist[j].spec);
+            next.push_back(c);
+          end
+        end
+        if (m.copy_index >= required) next.push_back(m);
+      end else next.push_back(m);
+    end
+    if (next.size() == 0) fail("no model candidate left at a ring deadline");
+
+    foreach (next[i]) begin
+      next[i].step(in);
+      if (next[i].error != "") fail({"model: ", next[i].error});
+    end
+    for (int k = 0; k < 4; k++) if (next[0].cancelled[k]) stat_cancels++;
+    if (in.fl_valid) begin
+      if (in.accept && in.valid != 0) stat_flush_dispatch++;
+      if (in.rt_count > 0) stat_flush_retire++;
+      if (in.ld_cancel != 0) stat_flush_cancel++;
+      if (flushed_before) stat_flush_again++;
+    end
+    flushed_before = in.fl_valid;
+    if (next.size() > 1) begin
+      foreach (next[i]) begin
+        longint unsigned s;
+        s = next[i].signature();
+        if (!seen.exists(s)) begin
+          seen[s] = 1;
+          merged.push_back(next[i]);
+        end
+      end
+      next = merged;
+    end
+    if (next.size() > MAX_CANDIDATES) fail("ring crossing candidates exceed the model's limit");
+    if (next.size() == 1 && next[0].active())
+      for (int k = 0; k < 4; k++) begin
+        if (next[0].limit[k] != absorbed_limit[k]) begin
+          absorbed_limit[k] = next[0].limit[k];
+          absorbed[k] = 0;
+        end
+        if (next[0].outstanding[k] <= next[0].limit[k]) absorbed[k] = 1;
+        else if (absorbed[k])
+          fail($sformatf("queue %0d holds %0d credits and entries, above its limit %0d", k, next[0].outstanding[k], next[0].limit[k]));
+      end
+    if (next.size() > stat_max_candidates) stat_max_candidates = next.size();
+    cands = next;
+  endfunction
+
+  // core cycle
+
+  function automatic void core_cycle();
+    if (finished) return;
+    cycle++;
+
+    // the default limit, read from the first credit return after reset
+    if (cycle == core_release_cycle + 2 && depth == 0) learn_depth();
+
+    // outputs of this cycle
+    if (reset_acted) begin
+      check_hold();
+      check_outputs();
+      if (finished) return;
+      observe_issue();
+      if (finished) return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      rename_credits[k] += crd_count[5*k +: 5];
+      if (depth > 0 && rename_credits[k] > depth)
+        fail($sformatf("rename holds %0d credits of queue %0d, more than depth %0d", rename_credits[k], k, depth));
+    end
+
+    script_core();
+    sequence_core_reset();
+    core_in_reset = (rst_n == 0) || (cycle < core_release_cycle + 3);
+
+    // inputs of this cycle
+    gen_dispatch();
+    gen_loads();
+    gen_flush();
+    gen_retire();
+    apply_flush();
+    if (!core_in_reset && dispatched_since_reset) begin
+      ld_valid = cur_ld_valid;
+      ld_tag = cur_ld_tag;
+      ld_cancel = cur_ld_cancel;
+      fl_valid = cur_fl_valid;
+      fl_all = cur_fl_all;
+      fl_rob_id = (cur_fl_valid && !cur_fl_all) ? uops[cur_fl_cut].rob : 9'($urandom);
+      fl_ckpt_id = (cur_fl_valid && !cur_fl_all) ? uops[cur_fl_cut].ckpt_id : 6'($urandom);
+      rt_valid = cur_rt_valid;
+      rt_flag_write = cur_rt_write;
+      rt_flag_tag = cur_rt_tag;
+    end else begin
+      ld_valid = 0;
+      ld_tag = $urandom;
+      ld_cancel = 0;
+      fl_valid = 0;
+      fl_all = $urandom;
+      fl_rob_id = $urandom;
+      fl_ckpt_id = $urandom;
+      rt_valid = 0;
+      rt_flag_write = $urandom;
+      rt_flag_tag = $urandom;
+      cur_ld_valid = 0;
+      cur_ld_cancel = 0;
+      cur_fl_valid = 0;
+      cur_rt_count = 0;
+    end
+    if (verbose) trace();
+
+    step_models();
+    if (rst_n == 0) begin
+      for (int k = 0; k < 4; k++) prev_port[k] = '0;
+      reset_acted = 1;
+    end
+
+    // progress and end of run
+    if (cycle - last_issue_cycle > 300 && !core_in_reset && unissued_work())
+      fail($sformatf("no issue for 300 cycles with micro-ops waiting (%0d in the reorder buffer)", rob.size()));
+    if (cycle >= watchdog_cycles) fail($sformatf("watchdog: the run did not finish in %0d cycles", watchdog_cycles));
+    if (cycle == stop_cycle) start_drain();
+    if (draining && !core_in_reset) begin
+      if (!pending_work() && cands.size() == 1 && model_empty()) drain_quiet++;
+      else drain_quiet = 0;
+      if (drain_quiet == 12) end_of_drain();
+    end
+    if (audit_state == 1 && cycle == audit_start + 80) end_of_audit();
+  endfunction
+
+  function automatic void learn_depth();
+    depth = crd_count[4:0];
+    if (depth < 12 || depth > 20) fail($sformatf("crd_count after reset returns %0d, not a depth from 12 to 20", depth));
+    for (int k = 0; k < 4; k++) begin
+      ring_regs[k] = depth;
+      foreach (ring_hist[j]) ring_hist[j].limit[k] = depth;
+    end
+    foreach (cands[i]) begin
+      cands[i].depth = depth;
+      for (int k = 0; k < 4; k++) begin
+        cands[i].limit[k] = depth;
+        cands[i].outstanding[k] = depth;
+        cands[i].out_credit[k] = depth;
+      end
+    end
+  endfunction
+
+  function automatic void sequence_core_reset();
+    if (cycle >= core_reset_start && cycle < core_reset_start + core_reset_length) begin
+      if (rst_n) begin
+        rst_n = 0;
+        core_reset_env();
+      end
+    end else if (rst_n == 0 && cycle >= POWER_UP_CYCLES) begin
+      rst_n = 1;
+      core_release_cycle = cycle + 1;
+      core_release_time = $realtime + period_ns / 2.0;
+      core_refresh();
+    end
+  endfunction
+
+  // a core reset asks the ring node for a fresh copy, which must arrive within eight ring periods
+  function automatic void core_refresh();
+    real deadline;
+    int  floor;
+    deadline = core_release_time + 3.0 * period_ns + 8.0 * RING_PERIOD;
+    if (ring_rst_n == 0 || ring_phase < 3) deadline = 1.0e9;
+    foreach (ring_hist[j]) ring_hist[j].deadline = 1.0e18;
+    ring_push("core reset", core_release_time, deadline);
+    floor = ring_hist.size() - 4;
+    if (floor < -1) floor = -1;
+    foreach (cands[i]) cands[i].copy_index = floor;
+  endfunction
+
+  function automatic void start_drain();
+    draining = 1;
+    p_retire = 100;
+    retire_lag = 0;
+    p_cancel = 0;
+  endfunction
+
+  // after the drain, the flush, drain and random runs count the free flag registers
+  function automatic void end_of_drain();
+    if (audit_state == 0 && (test == "flush" || test == "drain" || test == "random" || test == "reset_core")) begin
+      audit_state = 1;
+      audit_start = cycle;
+      audit_free = free_by_environment();
+      audit_count = 0;
+      draining = 0;
+      dispatch_on = 1;
+      loads_on = 0;
+      p_slot = 100;
+      p_flag_full = 100;
+      p_flag_partial = 0;
+      p_branch = 0;
+      p_flush = 0;
+      p_retire = 0;
+      return;
+    end
+    finish_run();
+  endfunction
+
+  function automatic void end_of_audit();
+    if (audit_free - audit_count < 0 || audit_free - audit_count > 3 || disp_ready !== 1'b0)
+      fail($sformatf("free list audit: %0d flag registers free, %0d handed out, disp_ready %0d", audit_free, audit_count, disp_ready));
+    audits_passed++;
+    if (test == "drain" && audits_passed < 3) begin
+      audit_state = 0;
+      p_retire = 100;
+      return;
+    end
+    audit_state = 2;
+    drain_quiet = 0;
+    start_drain();
+  endfunction
+
+  function automatic int free_by_environment();
+    int n;
+    n = FLAG_REGISTERS - 1;
+    if (arch_writer[1] != arch_writer[0]) n--;
+    if (arch_writer[2] != arch_writer[0] && arch_writer[2] != arch_writer[1]) n--;
+    foreach (rob[i])
+      if (!rob[i].is_load && uops[rob[i].id].flag_write != 0) n--;
+    return n;
+  endfunction
+
+  int audits_passed;
+
+  function automatic bit unissued_work();
+    foreach (rob[i])
+      if (!rob[i].is_load && uops[rob[i].id].issued < 0) return 1;
+    return plan.size() > 0;
+  endfunction
+
+  function automatic bit pending_work();
+    if (rob.size() > 0) return 1;
+    foreach (plan[i]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit model_empty();
+    foreach (cands[0].queue[k]) if (cands[0].queue[k].size() > 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void trace();
+    $display("%0d rdy=%0d crd=%h iv=%b v=%b ld=%b/%h/%b fl=%0d/%0d rt=%b cands=%0d rob=%0d",
+             cycle, disp_ready, crd_count, iss_valid, disp_valid, ld_valid, ld_tag, ld_cancel, fl_valid, fl_all,
+             rt_valid, cands.size(), rob.size());
+  endfunction
+
+  // ring node
+
+  function automatic logic [15:0] ring_read(logic [7:0] addr);
+    if (addr >= 8'h40 && addr <= 8'h43) return 16'(ring_regs[addr - 8'h40] & 31);
+    return 16'(ring_regs[4] & 1);
+  endfunction
+
+  function automatic void ring_cycle();
+    logic        exp_valid;
+    logic        exp_write;
+    logic [7:0]  exp_addr;
+    logic [15:0] exp_data;
+    real         edge_time;
+    if (finished) return;
+    ring_edge++;
+    edge_time = $realtime - RING_PERIOD / 2.0;
+
+    // the edge just passed sampled ring_rst_n and the packet driven before it
+    if (ring_rst_n == 0) ring_phase = 0;
+    else ring_phase++;
+    if (ring_phase == 1) ring_push("ring reset", edge_time, 1.0e9);
+    if (ring_phase == 3)
+      foreach (ring_hist[j])
+        if (ring_hist[j].deadline > 1.0e8 && ring_hist[j].deadline < 1.0e17) ring_hist[j].deadline = edge_time + 8.0 * RING_PERIOD;
+    exp_valid = 0;
+    exp_write = 0;
+    exp_addr = 0;
+    exp_data = 0;
+    if (ring_phase >= 3 && ring_pkt_valid) begin
+      exp_valid = 1;
+      exp_write = ring_pkt_write;
+      exp_addr = ring_pkt_addr;
+      exp_data = ring_pkt_data;
+      if (ring_pkt_addr >= 8'h40 && ring_pkt_addr <= 8'h44) begin
+        if (!ring_pkt_write) begin
+          exp_data = ring_read(ring_pkt_addr);
+          ring_reads++;
+        end else begin
+          int index;
+          int value;
+          index = ring_pkt_addr - 8'h40;
+          value = (index == 4) ? ring_pkt_data[0] : ring_pkt_data;
+          if (index < 4 && (value == 0 || value > depth)) value = ring_regs[index];
+          if (value != ring_regs[index]) begin
+            ring_regs[index] = value;
+            ring_push($sformatf("write %0h=%0h", ring_pkt_addr, value), edge_time, edge_time + 8.0 * RING_PERIOD);
+          end
+        end
+      end
+    end
+    if (ring_edge > 1 && reset_acted) begin
+      if (ring_out_valid !== exp_valid || ring_out_write !== exp_write || ring_out_addr !== exp_addr || ring_out_data !== exp_data)
+        fail($sformatf("ring_out after ring edge %0d expected %0d/%0d/%h/%h actual %0d/%0d/%h/%h", ring_edge,
+                       exp_valid, exp_write, exp_addr, exp_data, ring_out_valid, ring_out_write, ring_out_addr, ring_out_data));
+    end
+
+    script_ring();
+
+    if (ring_rst_n == 0) begin
+      for (int k = 0; k < 4; k++) ring_regs[k] = depth == 0 ? 16 : depth;
+      ring_regs[4] = 1;
+    end
+
+    // next packet
+    ring_pkt_valid = 0;
+    ring_pkt_write = $urandom;
+    ring_pkt_addr = $urandom;
+    ring_pkt_data = $urandom;
+    foreach (plan_ring[i]) begin
+      if (plan_ring[i].cycle > ring_edge) continue;
+      ring_pkt_valid = 1;
+      ring_pkt_write = plan_ring[i].write;
+      ring_pkt_addr = plan_ring[i].addr;
+      ring_pkt_data = plan_ring[i].data;
+      plan_ring.delete(i);
+      break;
+    end
+    ring_in_valid = ring_pkt_valid;
+    ring_in_write = ring_pkt_write;
+    ring_in_addr = ring_pkt_addr;
+    ring_in_data = ring_pkt_data;
+  endfunction
+
+  function automatic void ring_write(int at, logic [7:0] addr, logic [15:0] data);
+    plan_ring.push_back('{cycle: at, write: 1, addr: addr, data: data});
+  endfunction
+
+  function automatic void ring_read_at(int at, logic [7:0] addr);
+    plan_ring.push_back('{cycle: at, write: 0, addr: addr, data: 16'($urandom)});
+  endfunction
+
+  // test scripts
+
+  function automatic void plan_uop(int at, int q, int label, int latency, bit dst_valid, bit [2:0] flag_read,
+                                   bit [2:0] flag_write, int src0, int src1);
+    plan_uop_t p;
+    p.cycle = at;
+    p.queue = q;
+    p.label = label;
+    p.latency = latency;
+    p.dst_valid = dst_valid;
+    p.flag_read = flag_read;
+    p.flag_write = flag_write;
+    p.ckpt_take = 0;
+    p.src_label[0] = src0;
+    p.src_label[1] = src1;
+    plan.push_back(p);
+  endfunction
+
+  function automatic void plan_load(int at, int label, int port, bit cancel);
+    plan_loads.push_back('{cycle: at, label: label, port: port, cancel: cancel});
+  endfunction
+
+  int next_label;
+
+  function automatic void script_core();
+    case (test)
+      "workload": script_workload();
+      "latency": script_latency();
+      "wakeup": script_wakeup();
+      "cancel": script_cancel();
+      "flush": ;
+      "drain": script_drain();
+      "ring", "reset_ring": ;
+      "reset_core": script_reset_core();
+      default: script_random();
+    endcase
+  endfunction
+
+  function automatic void script_ring();
+    case (test)
+      "ring": script_ring_side();
+      "reset_ring": script_reset_ring_side();
+      "reset_core": if (ring_edge % 7 == 3) ring_read_at(ring_edge, 8'h40 + 8'(rnd(6)));
+      "random": script_random_ring();
+      "cancel": if (spec_write_ring) begin
+        ring_write(ring_edge + 1, 8'h44, 16'h0000);
+        spec_write_ring = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // workload, with a warm-up of close dependencies that fills the queues before the window
+  function automatic void script_workload();
+    if (cycle == core_release_cycle + 4) begin
+      p_dep_alu = warm_dep;
+      p_flag_read = 40;
+      recent_window = 6;
+    end
+    if (cycle == warm_end) begin
+      set_profile("workload");
+      void'($value$plusargs("p_dep_alu=%d", p_dep_alu));
+      void'($value$plusargs("p_flag_read=%d", p_flag_read));
+    end
+  endfunction
+
+  int warm_dep;
+  int warm_end;
+
+  // latency of isolated micro-ops, then single-cycle producer and dependant pairs
+  function automatic void script_latency();
+    if (!dispatched_since_reset && cycle < core_release_cycle + 4) return;
+    if (cycle == core_release_cycle + 6) begin
+      int at;
+      at = cycle;
+      for (int k = 0; k < 4; k++) begin
+        for (int l = 1; l <= 4; l++) begin
+          plan_uop(at, k, 100 + 10 * k + l, l, 1, 3'b000, 3'b111, -2, -2);
+          at += 12;
+        end
+      end
+      for (int a = 0; a < 4; a++) begin
+        for (int b = 0; b < 4; b++) begin
+          plan_uop(at, a, 300 + 4 * a + b, 1, 1, 3'b000, 3'b111, -2, -2);
+          plan_uop(at + (b <= a ? 1 : 0), b, 400 + 4 * a + b, range(1, 4), 1, 3'b000, 3'b000, 300 + 4 * a + b, -2);
+          at += 12;
+          plan_uop(at, a, 500 + 4 * a + b, 1, 0, 3'b000, 3'b111, -2, -2);
+          plan_uop(at + (b <= a ? 1 : 0), b, 600 + 4 * a + b, range(1, 4), 1, 3'b101, 3'b000, -2, -2);
+          at += 12;
+        end
+      end
+      stop_cycle = at + 20;
+    end
+  endfunction
+
+  // consumers presented around the producer's select, then the slot rule
+  function automatic void script_wakeup();
+    int at;
+    if (cycle != core_release_cycle + 6) return;
+    at = cycle;
+
+    // producer of latency l in queue 0 or 3, selected in at+3, consumers presented from at+1 to at+9
+    for (int l = 1; l <= 4; l++) begin
+      for (int d = -2; d <= 6; d++) begin
+        for (int pq = 0; pq < 4; pq += 3) begin
+          int label;
+          label = next_label;
+          next_label += 4;
+          plan_uop(at, pq, label, l, 1, 3'b000, 3'b111, -2, -2);
+          plan_uop(at + 3 + d, (pq == 0) ? 2 : 1, label + 1, range(1, 4), 1, 3'b010, 3'b000, label, -2);
+          plan_uop(at + 3 + (d > 0 ? d : 1), 3 - pq, label + 2, 1, 0, 3'b001, 3'b000, -2, label);
+          at += 14;
+        end
+      end
+    end
+
+    // load tag in tag_at, consumers presented from three cycles before it to four after it
+    for (int cancel = 0; cancel < 2; cancel++) begin
+      for (int d = -3; d <= 4; d++) begin
+        int load;
+        int tag_at;
+        load = LOAD_LABEL + next_label;
+        next_label += 4;
+        tag_at = at + 6;
+        plan_uop(tag_at + d, 1, next_label, range(1, 4), 1, 3'b000, 3'b000, load, -2);
+        plan_uop(tag_at + d + 1, 2, next_label + 1, 1, 1, 3'b000, 3'b000, -2, load);
+        plan_load(tag_at, load, d & 1, cancel);
+        if (cancel) plan_load(tag_at + 3, load, (d + 1) & 1, 0);
+        next_label += 4;
+        at += 16;
+      end
+    end
+
+    // a ready single-cycle micro-op behind a stream of four-cycle ones
+    for (int i = 0; i < 6; i++) begin
+      int load;
+      load = LOAD_LABEL + next_label;
+      next_label += 4;
+      for (int s = 0; s < 16; s++)
+        if (s != 2) plan_uop(at + s, 3, -1, 4, 1, 3'b000, 3'b000, -2, -2);
+      plan_uop(at + 2, 3, next_label, 1, 1, 3'b000, 3'b000, load, -2);
+      r5_label.push_back(next_label);
+      r5_tag_cycle.push_back(at + 6 + i);
+      plan_load(at + 6 + i, load, i & 1, 0);
+      next_label += 4;
+      at += 34;
+    end
+    stop_cycle = at + 40;
+  endfunction
+
+  int r5_label [$];
+  int r5_tag_cycle [$];
+
+  // consumers of every latency selected on a speculative tag that is cancelled
+  function automatic void script_cancel();
+    int at;
+    if (cycle != core_release_cycle + 6) return;
+    at = cycle;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int l = 1; l <= 4; l++) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          int load;
+          int tag_at;
+          int c;
+          load = LOAD_LABEL + next_label;
+          next_label += 2;
+          c = next_label;
+          tag_at = at + 8;
+          // consumer c, its integer dependants c+1 and c+3, and a flag dependant c+2
+          plan_uop(at, 1, c, l, 1, 3'b000, 3'b111, load, -2);
+          plan_uop(at + 1, 2, c + 1, 1, 1, 3'b000, 3'b000, c, -2);
+          plan_uop(at + 1, 3, c + 2, range(1, 4), 1, 3'b111, 3'b000, -2, -2);
+          plan_uop(at + 2, 0, c + 3, 1, 1, 3'b000, 3'b000, -2, c);
+          case (variant)
+            0: begin
+              plan_load(tag_at, load, l & 1, 1);
+              plan_load(tag_at + 5, load, (l + 1) & 1, 0);
+            end
+            1: begin
+              plan_load(tag_at, load, l & 1, 1);
+              plan_load(tag_at + 1, load, (l + 1) & 1, 0);
+            end
+            default: begin
+              plan_load(tag_at, load, 0, 1);
+              plan_load(tag_at, load, 1, 0);
+            end
+          endcase
+          next_label += 4;
+          at += 22;
+        end
+      end
+      if (pass == 0) begin
+        spec_off_at = at;
+        at += 100;
+      end
+    end
+    stop_cycle = at + 60;
+  endfunction
+
+  int spec_off_at;
+  bit spec_write_ring;
+
+  // full-width flag writers with retirement stalled, then retirement
+  function automatic void script_drain();
+    int t;
+    if (cycle < core_release_cycle + 6 || audits_passed >= 3) return;
+    t = (cycle - core_release_cycle - 6) % 300;
+    case (t)
+      0: begin
+        set_profile("drain");
+        p_slot = 80;
+        p_flag_full = 40;
+        p_flag_partial = 30;
+        p_flag_read = 30;
+        p_retire = 60;
+        retire_lag = audits_passed;
+      end
+      150: dispatch_on = 0;
+      170: begin
+        p_retire = 100;
+        retire_lag = 0;
+      end
+      190: begin
+        audit_state = 1;
+        audit_start = cycle;
+        audit_free = free_by_environment();
+        audit_count = 0;
+        dispatch_on = 1;
+        p_slot = 100;
+        p_flag_full = 100;
+        p_flag_partial = 0;
+        p_flag_read = 0;
+        p_retire = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  int audit_start;
+
+  // limits lowered and raised mid-traffic, SPEC_WAKEUP toggled under load tags and cancels
+  function automatic void script_ring_side();
+    int n;
+    n = ring_edge;
+    if (n < 8) return;
+    if (n == 8) begin
+      int at;
+      at = 10;
+      for (int q = 0; q < 4; q++) begin
+        ring_write(at, 8'h40 + 8'(q), 16'(range(1, 6)));
+        ring_read_at(at + 1, 8'h40 + 8'(q));
+        at += 14;
+        ring_write(at, 8'h40 + 8'(q), 16'(depth));
+        ring_read_at(at + 1, 8'h40 + 8'(q));
+        at += 10;
+      end
+      toggle_start = at;
+      for (int i = 0; i < 48; i++) begin
+        ring_write(at, 8'h44, 16'(i & 1));
+        if (i % 4 == 1) ring_read_at(at + 1, 8'h44);
+        at += (i % 5 == 0) ? 2 : range(4, 12);
+      end
+      toggle_end = at;
+      ring_write(at, 8'h44, 16'h0001);
+      at += 2;
+      ring_write(at, 8'h41, 16'h0000);
+      ring_read_at(at + 1, 8'h41);
+      ring_write(at + 2, 8'h42, 16'(depth + 1));
+      ring_read_at(at + 3, 8'h42);
+      ring_write(at + 4, 8'h43, 16'h001f);
+      ring_read_at(at + 5, 8'h43);
+      ring_write(at + 6, 8'h40, 16'(depth - 1));
+      ring_write(at + 7, 8'h41, 16'(depth - 2));
+      ring_write(at + 8, 8'h42, 16'h0003);
+      ring_write(at + 9, 8'h43, 16'h0002);
+      ring_read_at(at + 10, 8'h40);
+      ring_read_at(at + 11, 8'h45);
+      ring_write(at + 12, 8'h3f, 16'h1234);
+      ring_write(at + 13, 8'h45, 16'hbeef);
+      ring_read_at(at + 14, 8'h10);
+      ring_write(at + 15, 8'hc0, 16'h0007);
+      ring_read_at(at + 16, 8'hff);
+      at += 30;
+      for (int q = 0; q < 4; q++) ring_write(at + q, 8'h40 + 8'(q), 16'(depth));
+      at += 12;
+      ring_stop_edge = at;
+    end
+    if (n == toggle_start - 4) begin
+      recent_load_window = 3;
+      p_load = 100;
+      p_dep_load = 70;
+      load_delay_min = 3;
+      load_delay_max = 7;
+      p_cancel = 30;
+      p_replay_now = 30;
+    end
+    if (n == toggle_end + 8) set_profile("ring");
+    if (n == ring_stop_edge && ring_stop_edge > 0) stop_cycle = cycle + 40;
+  endfunction
+
+  int ring_stop_edge;
+  int toggle_start;
+  int toggle_end;
+
+  // core reset alone in mid-traffic, with the ring running and a limit changed
+  function automatic void script_reset_core();
+    int base;
+    base = core_release_cycle_first + 6;
+    if (cycle == base + 10 && resets_done == 0) ring_write(ring_edge + 2, 8'h42, 16'h0005);
+    if (cycle == base + 120 + 150 * resets_done && resets_done < 3) begin
+      request_core_reset(3 + resets_done * 2);
+      resets_done++;
+    end
+    if (resets_done == 2 && cycle == core_release_cycle + 30) ring_write(ring_edge + 1, 8'h42, 16'(depth));
+    if (resets_done == 3 && cycle == core_release_cycle + 200) stop_cycle = cycle;
+  endfunction
+
+  int resets_done;
+  int core_release_cycle_first;
+
+  function automatic void request_core_reset(int length);
+    core_reset_start = cycle;
+    core_reset_length = length;
+  endfunction
+
+  // ring reset alone, and ring write, ring reset and core reset in every order
+  int order_index;
+
+  function automatic void script_reset_ring_side();
+    int n;
+    int step;
+    n = ring_edge;
+    if (n < 10) return;
+    if (n == 12) ring_write(13, 8'h40, 16'h0006);
+    if (n == 20) begin
+      ring_write(21, 8'h41, 16'h0004);
+      ring_reset_start = 22;
+      ring_reset_length = 3;
+    end
+    if (n == 40) begin
+      ring_write(41, 8'h43, 16'h0007);
+      ring_reset_start = 41;
+      ring_reset_length = 2;
+    end
+    if (n == 60) begin
+      ring_reset_start = 60;
+      ring_reset_length = 4;
+      ring_read_at(65, 8'h40);
+      ring_write(66, 8'h44, 16'h0000);
+      ring_read_at(67, 8'h44);
+    end
+    // the six orders of ring write, ring reset and core reset, 24 ring cycles apart
+    if (n >= 90 && (n - 90) % 24 == 0 && order_index < 6) begin
+      int first;
+      int second;
+      int third;
+      first = order_index / 2;
+      second = (first + 1 + (order_index % 2)) % 3;
+      third = 3 - first - second;
+      order_events(first, n + 1);
+      order_events(second, n + 2);
+      order_events(third, n + 4);
+      order_index++;
+    end
+    if (n == 90 + 24 * 6 + 20) stop_cycle = cycle + 40;
+  endfunction
+
+  function automatic void order_events(int what, int at);
+    case (what)
+      0: ring_write(at, 8'h40 + 8'(rnd(4)), 16'(range(2, 8)));
+      1: begin
+        ring_reset_start = at;
+        ring_reset_length = 2;
+      end
+      default: core_reset_ring_edge = at;
+    endcase
+  endfunction
+
+  int core_reset_ring_edge;
+
+  function automatic void script_random();
+    if (cycle < core_release_cycle + 6 || draining || audit_state != 0) return;
+    if (rnd(400) == 0) begin
+      p_flush = range(0, 8);
+      p_cancel = range(0, 40);
+      p_slot = range(30, 100);
+      p_retire = range(20, 100);
+      p_load = range(10, 90);
+    end
+    if (rnd(1500) == 0 && core_reset_start < cycle - 100 && cycle < stop_cycle - 200) request_core_reset(range(1, 6));
+  endfunction
+
+  function automatic void script_random_ring();
+    if (ring_edge < 10) return;
+    if (rnd(40) == 0) ring_write(ring_edge + 1, 8'h40 + 8'(rnd(5)), 16'(rnd(5) == 0 ? rnd(32) : range(1, depth)));
+    else if (rnd(20) == 0) ring_read_at(ring_edge + 1, 8'(rnd(256)));
+    else if (rnd(30) == 0) ring_write(ring_edge + 1, 8'(rnd(256)), 16'($urandom));
+    if (rnd(250) == 0 && ring_edge > ring_reset_start + 20) begin
+      ring_reset_start = ring_edge + 1;
+      ring_reset_length = range(1, 4);
+    end
+  endfunction
+
+  // end of a run
+
+  function automatic void finish_run();
+    int lost;
+    lost = 0;
+    foreach (uops[id])
+      if (!uops[id].removed && uops[id].issued < 0) lost++;
+    if (lost > 0) fail($sformatf("%0d accepted micro-ops never appeared on iss_", lost));
+    if (test == "workload") begin
+      real span;
+      span = window_end - window_start;
+      $display("FIGURE dispatch_per_cycle %0.2f", window_accepted / span);
+      $display("FIGURE issue_per_cycle %0.2f", window_issued / span);
+      $display("window of %0d cycles: %0d accepted, %0d issued, disp_ready low in %0d, %0d slots without a credit,",
+               window_end - window_start, window_accepted, window_issued, stall_ready, stall_credit);
+      $display("window of %0d cycles: %0d cycles short of tags or reorder buffer", window_end - window_start, stall_rob);
+    end
+    if (test == "latency") begin
+      $display("FIGURE issue_latency_cycles %0.2f", real'(latency_max));
+      $display("FIGURE dependent_issue_gap_cycles %0.2f", real'(gap_max));
+    end
+    $display("run %s: %0d cycles, %0d accepted, %0d issued, %0d retired, %0d loads, %0d load cancels, %0d selections cancelled",
+             test, cycle, stat_accepted, stat_issued, stat_retired, stat_loads, stat_load_cancels, stat_cancels);
+    $display("run %s: %0d flushes (%0d full, %0d right after another, %0d with a dispatch, %0d with retirement, %0d with a load cancel)",
+             test, stat_flushes, stat_full_flushes, stat_flush_again, stat_flush_dispatch, stat_flush_retire, stat_flush_cancel);
+    $display("run %s: %0d ring register changes, %0d ring reads, at most %0d model candidates, %0d free list audits, %0d sources checked",
+             test, stat_ring_changes, ring_reads, stat_max_candidates, audits_passed, wake_checks);
+    if (r5_count > 0)
+      $display("run %s: %0d single-cycle micro-ops behind four-cycle ones waited at most %0d cycles", test, r5_count, r5_max_wait);
+    finished = 1;
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  // start
+
+  function automatic void clear_statistics();
+    stat_accepted = 0;
+    stat_issued = 0;
+    stat_cancels = 0;
+    stat_flushes = 0;
+    stat_full_flushes = 0;
+    stat_retired = 0;
+    stat_loads = 0;
+    stat_load_cancels = 0;
+    stat_max_candidates = 0;
+    stat_ring_changes = 0;
+    stat_flush_dispatch = 0;
+    stat_flush_retire = 0;
+    stat_flush_cancel = 0;
+    stat_flush_again = 0;
+    flushed_before = 0;
+    window_accepted = 0;
+    window_issued = 0;
+    stall_ready = 0;
+    stall_credit = 0;
+    stall_rob = 0;
+    latency_max = 0;
+    gap_max = 0;
+    r5_max_wait = 0;
+    r5_count = 0;
+    wake_checks = 0;
+    ring_reads = 0;
+    audit_state = 0;
+    audits_passed = 0;
+    audit_count = 0;
+    audit_free = 0;
+    audit_start = 0;
+    toggle_start = -100;
+    toggle_end = -100;
+    last_flush_cut = 0;
+    core_release_time = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      absorbed_limit[k] = 0;
+      absorbed[k] = 0;
+    end
+  endfunction
+
+
+  initial begin
+    isq_model m;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    if (!$value$plusargs("test=%s", test)) test = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    clear_statistics();
+    finished = 0;
+    cycle = 0;
+    depth = 0;
+    next_id = 1;
+    next_rob = 9'($urandom);
+    last_retired_rob = next_rob - 1;
+    epoch_writer = -1;
+    draining = 0;
+    drain_quiet = 0;
+    last_issue_cycle = 0;
+    reset_acted = 0;
+    core_in_reset = 1;
+    core_release_cycle = POWER_UP_CYCLES + 1;
+    core_release_cycle_first = POWER_UP_CYCLES + 1;
+    core_reset_start = -1000;
+    core_reset_length = 0;
+    ring_reset_start = -1000;
+    ring_reset_length = 0;
+    core_reset_ring_edge = -1;
+    stop_cycle = 2500;
+    watchdog_cycles = 8000;
+    window_start = NEVER;
+    window_end = NEVER;
+    next_label = 1000;
+    spec_off_at = 0;
+    spec_write_ring = 0;
+    ring_stop_edge = 0;
+    resets_done = 0;
+    order_index = 0;
+    set_profile(test == "random" ? "random" : test);
+    void'($value$plusargs("p_slot=%d", p_slot));
+    void'($value$plusargs("p_dep_alu=%d", p_dep_alu));
+    void'($value$plusargs("p_dep_load=%d", p_dep_load));
+    void'($value$plusargs("p_flag_read=%d", p_flag_read));
+    void'($value$plusargs("p_flag_partial=%d", p_flag_partial));
+    void'($value$plusargs("p_load=%d", p_load));
+    void'($value$plusargs("p_cancel=%d", p_cancel));
+    void'($value$plusargs("p_flush=%d", p_flush));
+    void'($value$plusargs("recent_window=%d", recent_window));
+    case (test)
+      "workload": begin
+        warm_dep = 40;
+        warm_end = 200;
+        void'($value$plusargs("warm_dep=%d", warm_dep));
+        void'($value$plusargs("warm_end=%d", warm_end));
+        stop_cycle = 3200;
+        window_start = 600;
+        window_end = 3000;
+      end
+      "latency", "wakeup", "cancel": set_profile("quiet");
+      "flush": stop_cycle = 2600;
+      "drain": ;
+      "ring": stop_cycle = 6000;
+      "reset_core": ;
+      "reset_ring": stop_cycle = 6000;
+      default: stop_cycle = 2500;
+    endcase
+    for (int k = 0; k < 4; k++) ring_regs[k] = 16;
+    ring_regs[4] = 1;
+    ring_hist.delete();
+    ring_phase = 0;
+    ring_edge = 0;
+    ring_pkt_valid = 0;
+    for (int r = 0; r < 128; r++) holder[r] = NEVER;
+    core_reset_env();
+    m = new(16);
+    m.copy_index = -1;
+    cands.push_back(m);
+    for (int k = 0; k < 4; k++) group_desc[k].id = -1;
+    group_valid = 0;
+    group_accepted = 0;
+    cur_ld_valid = 0;
+    cur_ld_cancel = 0;
+    cur_fl_valid = 0;
+    cur_rt_count = 0;
+
+    clk = 0;
+    ring_clk = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    disp_valid = 0;
+    ld_valid = 0;
+    ld_cancel = 0;
+    fl_valid = 0;
+    rt_valid = 0;
+    ring_in_valid = 0;
+    ring_in_write = 0;
+    ring_in_addr = 0;
+    ring_in_data = 0;
+    #0.1;
+    rst_n = 0;
+    ring_rst_n = 0;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(RING_PHASE - 0.1);
+        forever begin
+          ring_clk = 1;
+          #(RING_PERIOD / 2.0);
+          ring_clk = 0;
+          #(RING_PERIOD / 2.0);
+        end
+      end
+    join_none
+  end
+
+  always @(negedge clk)
+    if ($realtime > period_ns * 0.75) core_cycle();
+
+  always @(negedge ring_clk) begin
+    if ($realtime > RING_PHASE) begin
+      ring_cycle();
+      ring_rst_n = !(ring_edge < POWER_UP_RING_EDGES || (ring_edge >= ring_reset_start && ring_edge < ring_reset_start + ring_reset_length));
+      if (ring_edge == core_reset_ring_edge) request_core_reset(range(2, 5));
+    end
+  end
+
+endmodule
