@@ -38,3 +38,9 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# the small layout picture of the README, from the newest placed or routed design
+README_STAGE ?= 3_place
+readme-picture: $(PNR_DIR)/$(README_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(README_STAGE) PNR_DIR=$(PNR_DIR) PICTURE_RESOLUTION=0.25 \
+	  PICTURE_OUT=runs/layout.png openroad -no_init -exit scripts/pictures.tcl > $(PNR_DIR)/logs/readme_picture.log 2>&1

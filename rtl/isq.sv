@@ -1,5 +1,5 @@
 module isq #(
-  parameter int QUEUE_DEPTH = 18
+  parameter int QUEUE_DEPTH = 17
 ) (
   // clocks, resets and test
   input  logic         clk,

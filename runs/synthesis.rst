@@ -40,6 +40,23 @@ above, so 18 comes nearest. Depth 19 and above would move further away, and
 12 to 15 further below. The counts are before scan, clock tree and repair, and
 with the registers kept as written, which adds a few percent.
 
+The RTL changed after these runs (registered retirement in the flag rename,
+the reset bypass built from kit cells), and the count was taken again at commit
+d87f3bc, in a clean clone with ``make synth QUEUE_DEPTH=N`` and ``make
+synth-count``:
+
+===== ======== ========= =================
+depth cells    registers slack, estimate
+===== ======== ========= =================
+16    46,335   9,637     +1 ps
+17    48,245   10,013    +3 ps
+18    53,152   10,385    +6 ps
+===== ======== ========= =================
+
+Depth 17 now stays 1,755 cells (3.5%) below the planned 50,000 and depth 18
+lands 3,152 (6.3%) above it, so ``QUEUE_DEPTH`` is set to 17. The step from 17
+to 18 is larger than the one from 16 to 17; it was not analysed.
+
 The count by module at depth 16 comes from a hierarchical build of the same
 sources (``make synth-modules``), with 47,450 cells in all:
 

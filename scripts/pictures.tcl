@@ -11,6 +11,15 @@ read_lef $platform/lef/fakeram7_64x21.lef
 read_def $build/$stage.def
 
 # supply wires hide the cells, so one picture shows them and one leaves them out
-save_image -resolution 0.1 $build/$stage.png
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build/${stage}_cells.png
+set resolution 0.1
+if { [info exists ::env(PICTURE_RESOLUTION)] } {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set cells_picture $build/${stage}_cells.png
+if { [info exists ::env(PICTURE_OUT)] } {
+  set cells_picture $::env(PICTURE_OUT)
+} else {
+  save_image -resolution $resolution $build/$stage.png
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $cells_picture
