@@ -10,6 +10,7 @@ all: pnr-place
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/dft.mk
 
 # function: design description, testbench, mutants and coverage on the RTL
 bench:

@@ -407,8 +407,8 @@ Resets
 The two domains reset alone. Each reset is asserted asynchronously and released
 through a two-flop synchronizer of its domain. ``test_mode`` bypasses the
 synchronizers. At power-up both resets must be asserted together across at
-least one rising edge of ``ring_clk``, so that the handshake between the domains
-starts idle.
+least four rising edges of ``ring_clk``, so that the handshake between the
+domains starts idle.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~

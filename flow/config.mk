@@ -15,10 +15,11 @@ export SDC_FILE            = $(PROJECT_DIR)/build/synth/synth.sdc
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# repair at both corners, setup at the slow one and hold at the fast one; the SRAMs' one view serves both
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# repair at both corners, setup at the slow one and hold at the fast one; the SRAMs' one view serves
+# every corner, and the typical list is for the clock report only
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
@@ -73,14 +74,17 @@ export SCAN_BUFFER        = BUFx4_ASAP7_75t_L
 export SCAN_BUFFER_FANOUT = 24
 
 # clock tree
-export PRE_CTS_TCL  = $(FLOW_DIR)/sram_clock_detach.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL       = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 
-# timing repair after the tree, in POST_CTS_TCL, once the port budgets follow the tree
+# timing repair after the tree, in POST_CTS_TCL, once the port budgets follow the tree; the flow
+# unsets SDC_FILE before the hook runs
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC_FILE      = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
 
-# routing and fill
+# hold is repaired 10 ps past the 8 ps of uncertainty, for the change from estimated to extracted wires
+export HOLD_SLACK_MARGIN = 10
+
+# the SRAM views are abstracts without layout, which the GDS and sign-off take as black boxes
 export GDS_ALLOW_EMPTY = fake.*
