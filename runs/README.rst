@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at the slow
+corner (SS, 0.63 V, 100 C) against 1.25 ns with 35 ps uncertainty and 5%
+derate; "placed" figures use placement parasitics and ideal clocks, and are
+estimates because both SRAM views are typical only. Records of each group of
+runs are beside this table.
+
+=========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
+run         commit  stage        WNS (ps)  TNS (ps)  hold     overflow   DRC   area             record
+=========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
+synth-16    (work)  synthesis    +1 (est.) n/a       not run  n/a        n/a   46,413 cells     ``synthesis.rst``
+synth-17    d87f3bc synthesis    +3 (est.) n/a       not run  n/a        n/a   48,245 cells     ``synthesis.rst``
+synth-18    d87f3bc synthesis    +6 (est.) n/a       not run  n/a        n/a   53,152 cells     ``synthesis.rst``
+place-A     (work)  placement    -118.3    -66,349   not run  0          n/a   depth 16         ``placement.rst``
+place-D     (work)  placement    +32.0     0         not run  0          n/a   depth 16         ``placement.rst``
+place-18    d87f3bc placement    +69.4     0         not run  0          n/a   10,579 um2, 55%  this table
+place-17    e6c6a14 placement    -1.1      -1.1      not run  0          n/a   8,867 um2, 48%   this table
+=========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
+
+Rows marked "(work)" ran on a working state of the RTL before it was first
+committed. place-18 and place-17 are ``make ci`` followed by ``make
+pnr-report`` in a clean clone of the named commit. At depth 17 all twenty
+worst paths start at ``fl_rob_id`` and end at the broadcast delay lines and
+the credit counters, 18 to 21 cells deep with 7% wire delay; the fix belongs
+in the RTL (see ``placement.rst``, worst paths of run D, for the same paths at
+depth 16). The overflow column is that of the final global-route congestion
+report.
