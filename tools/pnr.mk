@@ -164,13 +164,14 @@ pnr-final-pictures: $(PNR_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=6_final PNR_DIR=$(PNR_DIR) \
 	  openroad -no_init -exit scripts/pictures.tcl > $(PNR_DIR)/logs/picture_6_final.log 2>&1
 
-# the report scripts on bad inputs, each of which must fail: a design without a clock tree, and a DEF over the SLVT limit
+# the report scripts on bad inputs, each of which must fail for its own reason: a design without a
+# clock tree, and a DEF over the SLVT limit
 pnr-report-cases: $(PNR_DIR)/3_place.def $(PNR_DIR)/final.def
 	mkdir -p $(PNR_CASES)
 	! $(call pnr_clock_report,slow,$(PNR_ABS)/3_place.def,$(abspath $(SYNTH_DIR))/synth.sdc,$(PNR_ABS)/6_final.spef,$(PNR_CASES)/clock_placed.rpt) \
 	  LOG_DIR=$(PNR_CASES) > /dev/null
-	grep -h "^ERROR\|Error" $(PNR_CASES)/clock_report_slow.log | tail -n 3
-	! $(PNR_PYTHON) scripts/vt_share.py --limit 25 tests/cases/vt_share_over_limit.def
+	grep -h "has no tree" $(PNR_CASES)/clock_report_slow.log
+	$(PNR_PYTHON) scripts/vt_share.py --limit 25 tests/cases/vt_share_over_limit.def; test $$? -eq 1
 
 # placed timing at the slow corner (ideal clocks) and the global route estimate
 pnr-report: $(PNR_DIR)/place.checked flow/report_placed.tcl
@@ -189,7 +190,8 @@ pnr-pictures: $(PNR_DIR)/place.checked
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.sdc $(PNR_DIR)/*.checked $(PNR_DIR)/*.tcl $(PNR_DIR)/*.png \
-	  $(PNR_DIR)/1_2_yosys.v $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects
+	  $(PNR_DIR)/*.v $(PNR_DIR)/*.gds $(PNR_DIR)/*.spef $(PNR_DIR)/route.guide \
+	  $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects $(PNR_DIR)/cases
 
 # the checks on the bad inputs of tests/cases, each of which must fail
 PNR_CASES := $(PNR_ABS)/cases
