@@ -74,9 +74,9 @@ foreach net [$block getNets] {
 
 # each SRAM clock pin goes to the nearest leaf of the tree that grew from its old net, through a buffer
 # of its own beside the SRAM; a leaf sized for its registers would see 25 fF for each SRAM pin and its
-# slew would run to hundreds of ps. The buffer hangs one buffer level above the leaf, where the tree
-# allows it, so that the SRAM is clocked a little before its registers: its inputs need 50 ps of hold,
-# while its setup and read paths have several hundred ps to spare.
+# slew would run to hundreds of ps. The buffer hangs one level above the leaf, where no clock gate is
+# in the way, to make up for its own delay into the SRAM pins: the SRAM inputs need 50 ps of hold, and
+# an SRAM clocked late takes more hold buffers.
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 if { $buffer_master == "NULL" } {
   utl::error FLW 951 "no cell $::env(SRAM_CLOCK_BUFFER) for the SRAM clock buffers"
