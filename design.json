@@ -7,6 +7,7 @@
     "rtl/isq_payload_ram.sv",
     "rtl/isq_checkpoint_ram.sv",
     "rtl/isq_ring.sv",
+    "rtl/isq_age_compare.sv",
     "rtl/isq_flag_rename.sv",
     "rtl/isq_wakeup.sv",
     "rtl/isq_age_select.sv",

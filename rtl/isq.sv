@@ -124,7 +124,8 @@ module isq #(
   logic [11:0] slot_busy;
 
   // selection of each queue
-  logic [3:0]  grant_valid;
+  logic [3:0]  grant_kept;
+  logic [3:0]  grant_flushed;
   logic [11:0] grant_insert;
   logic [7:0]  grant_load;
   logic [31:0] grant_dst_tag;
@@ -224,7 +225,8 @@ module isq #(
     .fl_all                  (fl_all),
     .fl_rob_id               (fl_rob_id),
     .queue_limit             (queue_limit),
-    .leave                   (grant_valid),
+    .grant_kept              (grant_kept),
+    .grant_flushed           (grant_flushed),
     .flush_removed           (flush_removed),
     .allocate_src1_tag       (allocate_src1_tag),
     .allocate_src2_tag       (allocate_src2_tag),
@@ -282,6 +284,7 @@ module isq #(
     .clk               (clk),
     .reset_n           (reset_n),
     .grant_insert      (grant_insert),
+    .grant_flushed     (grant_flushed),
     .grant_load        (grant_load),
     .grant_dst_tag     (grant_dst_tag),
     .grant_dst_valid   (grant_dst_valid),
@@ -349,7 +352,8 @@ module isq #(
     .fl_valid                (fl_valid),
     .fl_all                  (fl_all),
     .fl_rob_id               (fl_rob_id),
-    .grant_valid             (grant_valid[0]),
+    .grant_kept              (grant_kept[0]),
+    .grant_flushed           (grant_flushed[0]),
     .grant_insert            (grant_insert[0 +: 3]),
     .grant_load              (grant_load[0 +: 2]),
     .grant_dst_tag           (grant_dst_tag[0 +: 8]),
@@ -422,7 +426,8 @@ module isq #(
     .fl_valid                (fl_valid),
     .fl_all                  (fl_all),
     .fl_rob_id               (fl_rob_id),
-    .grant_valid             (grant_valid[1]),
+    .grant_kept              (grant_kept[1]),
+    .grant_flushed           (grant_flushed[1]),
     .grant_insert            (grant_insert[3 +: 3]),
     .grant_load              (grant_load[2 +: 2]),
     .grant_dst_tag           (grant_dst_tag[8 +: 8]),
@@ -495,7 +500,8 @@ module isq #(
     .fl_valid                (fl_valid),
     .fl_all                  (fl_all),
     .fl_rob_id               (fl_rob_id),
-    .grant_valid             (grant_valid[2]),
+    .grant_kept              (grant_kept[2]),
+    .grant_flushed           (grant_flushed[2]),
     .grant_insert            (grant_insert[6 +: 3]),
     .grant_load              (grant_load[4 +: 2]),
     .grant_dst_tag           (grant_dst_tag[16 +: 8]),
@@ -568,7 +574,8 @@ module isq #(
     .fl_valid                (fl_valid),
     .fl_all                  (fl_all),
     .fl_rob_id               (fl_rob_id),
-    .grant_valid             (grant_valid[3]),
+    .grant_kept              (grant_kept[3]),
+    .grant_flushed           (grant_flushed[3]),
     .grant_insert            (grant_insert[9 +: 3]),
     .grant_load              (grant_load[6 +: 2]),
     .grant_dst_tag           (grant_dst_tag[24 +: 8]),

@@ -53,7 +53,8 @@ module isq_dispatch #(
 
   // credits
   input  logic [19:0]  queue_limit,
-  input  logic [3:0]   leave,
+  input  logic [3:0]   grant_kept,
+  input  logic [3:0]   grant_flushed,
   input  logic [19:0]  flush_removed,
 
   // queue entries allocated in D1
@@ -85,10 +86,6 @@ module isq_dispatch #(
   output logic [35:0]  write_rob_id,
   output logic [23:0]  write_ckpt_id
 );
-
-  function automatic logic younger(input logic [8:0] a, input logic [8:0] b);
-    younger = (a[8] != b[8]) ? (a[7:0] < b[7:0]) : (a[7:0] > b[7:0]);
-  endfunction
 
   logic [3:0] accept;
   logic [3:0] d2_valid;
@@ -122,11 +119,26 @@ module isq_dispatch #(
 
   for (genvar p = 0; p < 4; p++) begin : g_history_flush
     logic [8:0] rob_id;
+    logic       younger_now;
+    logic       younger_before;
 
-    assign rob_id       = history_rob_id[9*p +: 9];
+    assign rob_id = history_rob_id[9*p +: 9];
+
+    isq_age_compare u_now_compare (
+      .rob_id       (rob_id),
+      .flush_rob_id (fl_rob_id),
+      .younger      (younger_now)
+    );
+
+    isq_age_compare u_before_compare (
+      .rob_id       (rob_id),
+      .flush_rob_id (flush_before_rob_id),
+      .younger      (younger_before)
+    );
+
     assign age0_kept[p] = history_valid[0][p]
-                        & ~(fl_valid & (fl_all | younger(rob_id, fl_rob_id)))
-                        & ~(flush_before & (flush_before_all | younger(rob_id, flush_before_rob_id)));
+                        & ~(fl_valid & (fl_all | younger_now))
+                        & ~(flush_before & (flush_before_all | younger_before));
   end
 
   always_ff @(posedge clk) begin
@@ -382,8 +394,8 @@ module isq_dispatch #(
 
   // credits
   // The count is lowered by the micro-ops that leave and then raised to the limit, and
-  // the raise is the return. The select's leave comes late, so both results are formed
-  // and it picks one.
+  // the raise is the return. The grant comes late and its flush later still, so both
+  // results are formed, the grant picks one and the flush of the grant decides last.
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   for (genvar q = 0; q < 4; q++) begin : g_credit
@@ -394,6 +406,9 @@ module isq_dispatch #(
     logic [COUNT_WIDTH-1:0] limit;
     logic [COUNT_WIDTH-1:0] return_stay;
     logic [COUNT_WIDTH-1:0] return_leave;
+    logic [COUNT_WIDTH-1:0] count_stay;
+    logic [COUNT_WIDTH-1:0] count_granted;
+    logic [COUNT_WIDTH-1:0] return_granted;
 
     assign limit     = COUNT_WIDTH'(queue_limit[5*q +: 5]);
     assign removed   = COUNT_WIDTH'(flush_removed[5*q +: 5]) + COUNT_WIDTH'(discard_accept[q]) + COUNT_WIDTH'(discard_d1[q]) + COUNT_WIDTH'(discard_d2[q]);
@@ -403,14 +418,18 @@ module isq_dispatch #(
     assign return_stay  = (limit > base) ? limit - base : '0;
     assign return_leave = (limit > base_less) ? limit - base_less : '0;
 
+    assign count_stay     = base + return_stay;
+    assign count_granted  = grant_kept[q] ? base_less + return_leave : count_stay;
+    assign return_granted = grant_kept[q] ? return_leave : return_stay;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         outstanding         <= '0;
         crd_count[5*q +: 5] <= '0;
       end
       else begin
-        outstanding         <= leave[q] ? base_less + return_leave : base + return_stay;
-        crd_count[5*q +: 5] <= 5'(leave[q] ? return_leave : return_stay);
+        outstanding         <= grant_flushed[q] ? count_stay : count_granted;
+        crd_count[5*q +: 5] <= 5'(grant_flushed[q] ? return_stay : return_granted);
       end
     end
   end

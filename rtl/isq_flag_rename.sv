@@ -34,6 +34,7 @@ module isq_flag_rename (
   logic [6:0]      checkpoint_head [64];
   logic            restore;
   logic            restore_all;
+  logic [5:0]      restore_id;
   logic [6:0]      restore_position;
   logic [2:0]      arch_shared;
 
@@ -366,6 +367,10 @@ module isq_flag_rename (
   logic [7:0][6:0] ahead_column;
   logic [3:0][6:0] ahead_free;
 
+  // The saved head is read in the restore cycle from the registered ID, which keeps the 64-way
+  // read off the late flush ports. No checkpoint is written in the flush cycle, so the table
+  // still holds what it held then.
+  assign restore_position = checkpoint_head[restore_id];
   assign restore_head = restore_all ? retire + 7'(retire_count) : restore_position;
   assign ahead = restore ? restore_head : head + 7'(writer_count);
 
@@ -400,14 +405,14 @@ module isq_flag_rename (
       retire <= 7'd0;
       restore <= 1'b0;
       restore_all <= 1'b0;
-      restore_position <= 7'd0;
+      restore_id <= 6'd0;
     end else begin
       arch_map <= arch_next;
       tail <= tail + 7'(return_count);
       retire <= retire + 7'(retire_count);
       restore <= fl_valid;
       restore_all <= fl_all;
-      restore_position <= checkpoint_head[fl_ckpt_id];
+      restore_id <= fl_ckpt_id;
       if (restore) begin
         spec_map <= restore_all ? arch_next : checkpoint_map;
         head <= restore_head;

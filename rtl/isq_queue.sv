@@ -54,7 +54,9 @@ module isq_queue #(
   input  logic [8:0]  fl_rob_id,
 
   // selection
-  output logic        grant_valid,
+  // grant_kept and grant_insert leave the flush out, grant_flushed carries it
+  output logic        grant_kept,
+  output logic        grant_flushed,
   output logic [2:0]  grant_insert,
   output logic [1:0]  grant_load,
   output logic [7:0]  grant_dst_tag,
@@ -100,10 +102,6 @@ module isq_queue #(
   localparam int FAST_INSERT     = 22;
   localparam int FAST_LOAD       = 25;
   localparam int FAST_FIELDS     = 27;
-
-  function automatic logic younger(input logic [8:0] a, input logic [8:0] b);
-    younger = (a[8] != b[8]) ? (a[7:0] < b[7:0]) : (a[7:0] > b[7:0]);
-  endfunction
 
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [QUEUE_DEPTH-1:0] allocate_select;
@@ -255,16 +253,28 @@ module isq_queue #(
     assign keep[2][i] = ~|lost_only1;
     assign keep[3][i] = ~|lost_both;
 
+    logic younger;
+
+    isq_age_compare u_flush_compare (
+      .rob_id       (rob_id),
+      .flush_rob_id (fl_rob_id),
+      .younger      (younger)
+    );
+
     assign cancelled[i] = ~keep[ld_cancel][i];
-    assign flushed[i]   = fl_valid & valid & (fl_all | younger(rob_id, fl_rob_id));
+    assign flushed[i]   = fl_valid & valid & (fl_all | younger);
+
+    // The compare with fl_rob_id is the latest input of the valid bit, so the bit is formed
+    // without it and kept as a wire, and the compare clears it last.
+    (* keep *) logic valid_held;
+
+    assign valid_held = write_select[i] ? ~fl_valid : valid & ~(grant[i] & ~cancelled[i]) & ~(fl_valid & fl_all);
 
     always_ff @(posedge clk) begin
       if (!reset_n)
         valid <= 1'b0;
-      else if (write_select[i])
-        valid <= ~fl_valid;
       else
-        valid <= valid & ~flushed[i] & ~(grant[i] & ~cancelled[i]);
+        valid <= valid_held & ~(fl_valid & ~write_select[i] & younger);
     end
 
     always_ff @(posedge clk) begin
@@ -388,17 +398,33 @@ module isq_queue #(
   end
 
   // granted micro-op
-  logic [INDEX_WIDTH-1:0] grant_index;
-
   // A stage loads the data of any grant of its latency, and it is taken only by a grant
   // that neither a load cancel nor the flush removes.
-  assign grant_valid  = |(grant & keep[ld_cancel]) & ~|(grant & flushed);
-  assign grant_insert = fast_granted[FAST_INSERT +: 3] & {3{grant_valid}};
-  assign grant_load   = fast_granted[FAST_LOAD +: 2];
+  logic                   grant_valid;
+  logic [INDEX_WIDTH-1:0] grant_index;
 
   for (genvar b = 0; b < 9; b++) begin : g_grant_rob
     assign grant_rob_id[b] = |(grant & rob_id_plane[b]);
   end
+
+  assign grant_kept    = |(grant & keep[ld_cancel]);
+  assign grant_insert  = fast_granted[FAST_INSERT +: 3] & {3{grant_kept}};
+  assign grant_load    = fast_granted[FAST_LOAD +: 2];
+  assign grant_valid   = grant_kept & ~grant_flushed;
+
+  // flush of the grant
+  // The grant is one-hot and its ID is muxed long before fl_rob_id has crossed the block, so
+  // one compare of that ID replaces a compare per entry and the OR over the grant. The result
+  // leaves the queue apart from grant_kept, and the receivers apply it last at their registers.
+  logic grant_younger;
+
+  isq_age_compare u_grant_compare (
+    .rob_id       (grant_rob_id),
+    .flush_rob_id (fl_rob_id),
+    .younger      (grant_younger)
+  );
+
+  assign grant_flushed = fl_valid & (|grant) & (fl_all | grant_younger);
 
   for (genvar b = 0; b < INDEX_WIDTH; b++) begin : g_grant_index
     logic [QUEUE_DEPTH-1:0] index_mask;
@@ -444,7 +470,15 @@ module isq_queue #(
     read_rob_id <= grant_rob_id;
   end
 
-  assign read_flushed = fl_valid & (fl_all | younger(read_rob_id, fl_rob_id));
+  logic read_younger;
+
+  isq_age_compare u_read_compare (
+    .rob_id       (read_rob_id),
+    .flush_rob_id (fl_rob_id),
+    .younger      (read_younger)
+  );
+
+  assign read_flushed = fl_valid & (fl_all | read_younger);
 
   // issue stage
   logic       issue_valid;
@@ -463,7 +497,15 @@ module isq_queue #(
     issue_rob_id <= read_rob_id;
   end
 
-  assign issue_flushed = fl_valid & (fl_all | younger(issue_rob_id, fl_rob_id));
+  logic issue_younger;
+
+  isq_age_compare u_issue_compare (
+    .rob_id       (issue_rob_id),
+    .flush_rob_id (fl_rob_id),
+    .younger      (issue_younger)
+  );
+
+  assign issue_flushed = fl_valid & (fl_all | issue_younger);
   assign issue_load    = issue_valid & ~issue_flushed;
 
   // payload memory, one 184-bit word per entry

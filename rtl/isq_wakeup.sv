@@ -4,6 +4,7 @@ module isq_wakeup (
 
   // granted micro-op of each queue
   input  logic [11:0] grant_insert,
+  input  logic [3:0]  grant_flushed,
   input  logic [7:0]  grant_load,
   input  logic [31:0] grant_dst_tag,
   input  logic [3:0]  grant_dst_valid,
@@ -34,10 +35,6 @@ module isq_wakeup (
   output logic [3:0]  rename_flag_valid
 );
 
-  function automatic logic younger(input logic [8:0] a, input logic [8:0] b);
-    younger = (a[8] != b[8]) ? (a[7:0] < b[7:0]) : (a[7:0] > b[7:0]);
-  endfunction
-
   for (genvar p = 0; p < 4; p++) begin : g_port
     // delay line
     // Stage k holds the broadcast due k cycles from now. Only a micro-op that broadcasts
@@ -58,14 +55,34 @@ module isq_wakeup (
     assign load   = grant_load[2*p +: 2];
 
     for (genvar k = 1; k < 3; k++) begin : g_keep
-      assign shift_keep[k] = taken[k] & ~(fl_valid & (fl_all | younger(rob_id[k], fl_rob_id)));
+      logic younger;
+
+      isq_age_compare u_flush_compare (
+        .rob_id       (rob_id[k]),
+        .flush_rob_id (fl_rob_id),
+        .younger      (younger)
+      );
+
+      assign shift_keep[k] = taken[k] & ~(fl_valid & (fl_all | younger));
     end
 
+    // a grant that the flush removes takes no stage, and that choice is made last
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         taken      <= '0;
         dst_valid  <= '0;
         flag_valid <= '0;
+      end
+      else if (grant_flushed[p]) begin
+        taken[0]      <= shift_keep[1];
+        dst_valid[0]  <= shift_keep[1] & dst_valid[1];
+        flag_valid[0] <= shift_keep[1] & flag_valid[1];
+        taken[1]      <= shift_keep[2];
+        dst_valid[1]  <= shift_keep[2] & dst_valid[2];
+        flag_valid[1] <= shift_keep[2] & flag_valid[2];
+        taken[2]      <= 1'b0;
+        dst_valid[2]  <= 1'b0;
+        flag_valid[2] <= 1'b0;
       end
       else begin
         taken[0]      <= insert[0] | shift_keep[1];
