@@ -4,7 +4,7 @@ export FLOW_HOME
 SIGNOFF_CONFIG := signoff/isq.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all bench mutants coverage early floorplan-check ci signoff clean
+.PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks clean readme-picture equivalence-placed
 
 all: pnr-place
 
@@ -29,13 +29,25 @@ early: $(PNR_DIR)/place.checked
 floorplan-check: pnr-check
 
 # what every landing runs
-ci: bench mutants pnr-place equivalence-placed early floorplan-check
+ci: bench coverage mutants pnr-place equivalence-placed early floorplan-check
 
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# the whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and the
+# project's own checks of what it does not measure
+signoff: pnr-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: pnr-final
+	$(MAKE) --no-print-directory pnr-reports
+	$(MAKE) --no-print-directory pnr-check
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory x-check
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/final.v
 
 clean:
 	rm -rf build/*

@@ -60,6 +60,19 @@ The core is rounded to whole rows (0.27 µm) and sites (0.054 µm), about 415
 rows. The 1.6:1 ratio applies to the core, and the die adds a narrow uniform
 margin around it.
 
+The outline was fixed at RTL freeze from the synthesized netlist at
+``QUEUE_DEPTH`` = 17, which holds 7,239.8 µm² of standard cells and 1,696.0 µm²
+of macros (by their LEF outlines):
+
+=========================== ==========================================
+item                        frozen value
+=========================== ==========================================
+core                        172.800 x 108.000 µm (400 rows, 3,200 sites)
+core area                   18,662.4 µm²
+die                         177.120 x 112.320 µm (2.16 µm margin)
+utilization at the start    47.88%
+=========================== ==========================================
+
 Regions
 ~~~~~~~
 

@@ -35,6 +35,10 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/$(PAYLOAD_MACRO).lib \
 export CORE_UTILIZATION_TARGET = 48
 export CORE_ASPECT_WIDTH       = 1.6
 export CORE_MARGIN_UM          = 2.16
+# outline fixed at RTL freeze (commit f098e0b): 48% of the frozen netlist's cell and macro area at
+# 1.6:1 gives a core of 172.800 x 108.000 um and a die of 177.120 x 112.320 um
+export FROZEN_CORE_ROWS  = 400
+export FROZEN_CORE_SITES = 3200
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL           = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl

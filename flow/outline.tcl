@@ -33,8 +33,14 @@ set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set aspect $::env(CORE_ASPECT_WIDTH)
 set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
+
+# the outline was fixed at RTL freeze, so later netlists keep it
+if { [info exists ::env(FROZEN_CORE_ROWS)] && [info exists ::env(FROZEN_CORE_SITES)] } {
+  set rows $::env(FROZEN_CORE_ROWS)
+  set sites $::env(FROZEN_CORE_SITES)
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
 set margin $::env(CORE_MARGIN_UM)

@@ -44,3 +44,9 @@ scheme = "qualified"
 from = ["u_ring.source"]
 to = ["u_ring.core_copy"]
 reason = "the ring side loads the source word only while the handshake is idle, and the core captures it on the synchronized request toggle"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout netlist"

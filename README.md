@@ -16,6 +16,14 @@ Placed layout at commit e6c6a14 (171.9 x 107.5 um core): the rename strip
 and the checkpoint SRAM at the top, the four queue columns, the row of 16
 payload SRAMs and the issue registers along the south edge.
 
+## RTL freeze
+
+The RTL is frozen at commit f098e0b, with QUEUE_DEPTH 17. Later RTL changes
+need a reason from a report, a review or a failing test. The outline is fixed
+from the frozen netlist (7,239.8 um2 of cells and 1,696.0 um2 of macros at 48%
+and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
+(18,662.4 um2, 400 rows of 3,200 sites), set in `flow/config.mk`.
+
 ## Targets and results
 
 The design is not signed off. The table gives each target of the
