@@ -214,6 +214,9 @@ module isq_tb;
     bit [2:0] flag_read;
     bit [2:0] flag_write;
     bit ckpt_take;
+    int ckpt_id;
+    int rob_at;
+    int dst_like;
     int src_label [2];
   } plan_uop_t;
 
@@ -230,6 +233,11 @@ module isq_tb;
     logic [7:0] addr;
     logic [15:0] data;
   } plan_ring_t;
+
+  typedef struct {
+    int cycle;
+    int label;
+  } plan_flush_t;
 
   localparam int LOAD_LABEL = 10000;
 
@@ -308,6 +316,7 @@ module isq_tb;
   plan_uop_t   plan [$];
   plan_load_t  plan_loads [$];
   plan_ring_t  plan_ring [$];
+  plan_flush_t plan_flushes [$];
   port_t       prev_port [4];
   bit          reset_acted;
   bit          core_in_reset;
@@ -356,6 +365,9 @@ module isq_tb;
   int  stat_flush_retire;
   int  stat_flush_cancel;
   int  stat_flush_again;
+  int  stat_line_kept [4];
+  int  stat_line_removed [4];
+  int  stat_tag_reuse;
   bit  flushed_before;
   int  absorbed_limit [4];
   bit  absorbed [4];
@@ -721,6 +733,7 @@ module isq_tb;
     int   r;
     u.id = next_id++;
     u.queue = q;
+    if (planned && p.rob_at >= 0 && rob_jump_legal(9'(p.rob_at))) next_rob = 9'(p.rob_at);
     u.rob = next_rob;
     next_rob = next_rob + 1;
     u.opcode = $urandom;
@@ -761,7 +774,20 @@ module isq_tb;
     end
     if (u.dst_valid) begin
       int tag;
-      tag = alloc_tag(u.id);
+      tag = -1;
+      // a planned micro-op may take the tag of one that a flush removed, with no pause
+      if (planned && p.dst_like >= 0 && label_id.exists(p.dst_like)) begin
+        int other;
+        other = label_id[p.dst_like];
+        if (uops[other].removed && uops[other].dst_valid && tag_owner[uops[other].dst] < 0 && tag_refs[uops[other].dst] == 0) begin
+          tag = uops[other].dst;
+          tag_owner[tag] = u.id;
+          tag_ready_at[tag] = NEVER;
+          tag_cool[tag] = NEVER;
+          stat_tag_reuse++;
+        end
+      end
+      if (tag < 0) tag = alloc_tag(u.id);
       if (tag < 0) begin
         fail("testbench ran out of integer tags");
         tag = 0;
@@ -771,6 +797,8 @@ module isq_tb;
     if (u.ckpt_take) begin
       int pick;
       pick = rnd(ckpt_free.size());
+      if (planned && p.ckpt_id >= 0)
+        foreach (ckpt_free[i]) if (ckpt_free[i] == p.ckpt_id) pick = i;
       u.ckpt_id = ckpt_free[pick];
       ckpt_free.delete(pick);
       current_ckpt = u.ckpt_id;
@@ -834,6 +862,20 @@ module isq_tb;
     end
   endfunction
 
+  function automatic bit checkpoint_free(int id);
+    if (id < 0) return ckpt_free.size() > 0;
+    foreach (ckpt_free[i]) if (ckpt_free[i] == id) return 1;
+    return 0;
+  endfunction
+
+  // rob_id may skip ahead while every micro-op in flight stays within 200 of the new one
+  function automatic bit rob_jump_legal(logic [8:0] to);
+    logic [8:0] oldest;
+    if (rob.size() == 0) return 1;
+    oldest = rob[0].is_load ? loads[rob[0].id].rob : uops[rob[0].id].rob;
+    return 9'(to - oldest) < 9'd200 && 9'(to - oldest) >= 9'(next_rob - oldest);
+  endfunction
+
   function automatic bit plan_sources_known(plan_uop_t p, int chosen [4], int q);
     for (int s = 0; s < 2; s++) begin
       bit known;
@@ -875,7 +917,7 @@ module isq_tb;
         if (rename_credits[k] == 0) continue;
         foreach (plan[i]) begin
           if (plan[i].queue != k || plan[i].cycle > cycle) continue;
-          if (plan[i].ckpt_take && ckpt_free.size() == 0) break;
+          if (plan[i].ckpt_take && !checkpoint_free(plan[i].ckpt_id)) break;
           if (plan_sources_known(plan[i], plan_index, k)) plan_index[k] = i;
           break;
         end
@@ -1030,6 +1072,24 @@ module isq_tb;
     cur_fl_all = 0;
     cur_fl_cut = 0;
     if (core_in_reset || !dispatched_since_reset || draining) return;
+
+    // planned flush, once its branch has appeared on iss_
+    foreach (plan_flushes[i]) begin
+      int id;
+      if (plan_flushes[i].cycle > cycle) continue;
+      if (!label_id.exists(plan_flushes[i].label)) break;
+      id = label_id[plan_flushes[i].label];
+      if (uops[id].removed || uops[id].retired) begin
+        plan_flushes.delete(i);
+        break;
+      end
+      if (uops[id].issued < 0) break;
+      plan_flushes.delete(i);
+      cur_fl_valid = 1;
+      cur_fl_cut = id;
+      return;
+    end
+
     if (!(flushed_last ? chance(p_flush_again) : chance(p_flush))) return;
     foreach (rob[i]) begin
       if (rob[i].is_load) continue;
@@ -1347,6 +1407,14 @@ module isq_tb;
     required = -1;
     foreach (ring_hist[j])
       if (ring_hist[j].deadline < edge_time) required = j;
+
+    if (in.fl_valid && !in.fl_all)
+      for (int k = 0; k < 4; k++)
+        for (int d = 1; d < 3; d++)
+          if (cands[0].bslot[k][d].valid) begin
+            if (cands[0].bslot[k][d].id <= in.fl_cut) stat_line_kept[k]++;
+            else stat_line_removed[k]++;
+          end
 
     foreach (cands[i]) begin
       isq_model m;
@@ -1670,10 +1738,20 @@ module isq_tb;
     end
 
     // next packet
+    // Idle fields often hold a write of a new legal value to an owned register, which must
+    // change nothing, and idle cycles carry reads of the owned registers.
     ring_pkt_valid = 0;
     ring_pkt_write = $urandom;
     ring_pkt_addr = $urandom;
     ring_pkt_data = $urandom;
+    if (chance(50)) begin
+      int index;
+      index = rnd(5);
+      ring_pkt_write = 1;
+      ring_pkt_addr = 8'h40 + 8'(index);
+      if (index == 4) ring_pkt_data[0] = !ring_regs[4][0];
+      else ring_pkt_data = 16'(1 + (ring_regs[index] + rnd(depth > 1 ? depth - 1 : 1)) % (depth == 0 ? 16 : depth));
+    end
     foreach (plan_ring[i]) begin
       if (plan_ring[i].cycle > ring_edge) continue;
       ring_pkt_valid = 1;
@@ -1682,6 +1760,11 @@ module isq_tb;
       ring_pkt_data = plan_ring[i].data;
       plan_ring.delete(i);
       break;
+    end
+    if (!ring_pkt_valid && ring_edge % 4 == 0) begin
+      ring_pkt_valid = 1;
+      ring_pkt_write = 0;
+      ring_pkt_addr = 8'h40 + 8'(rnd(5));
     end
     ring_in_valid = ring_pkt_valid;
     ring_in_write = ring_pkt_write;
@@ -1710,6 +1793,9 @@ module isq_tb;
     p.flag_read = flag_read;
     p.flag_write = flag_write;
     p.ckpt_take = 0;
+    p.ckpt_id = -1;
+    p.rob_at = -1;
+    p.dst_like = -1;
     p.src_label[0] = src0;
     p.src_label[1] = src1;
     plan.push_back(p);
@@ -1727,7 +1813,7 @@ module isq_tb;
       "latency": script_latency();
       "wakeup": script_wakeup();
       "cancel": script_cancel();
-      "flush": ;
+      "flush": script_flush();
       "drain": script_drain();
       "ring", "reset_ring": ;
       "reset_core": script_reset_core();
@@ -1853,8 +1939,9 @@ module isq_tb;
   // consumers of every latency selected on a speculative tag that is cancelled
   function automatic void script_cancel();
     int at;
+    if (spec_off_at > 0 && cycle == spec_off_at) spec_write_ring = 1;
     if (cycle != core_release_cycle + 6) return;
-    at = cycle;
+    at = plan_entry_sweep(cycle);
     for (int pass = 0; pass < 2; pass++) begin
       for (int l = 1; l <= 4; l++) begin
         for (int variant = 0; variant < 3; variant++) begin
@@ -1898,6 +1985,169 @@ module isq_tb;
 
   int spec_off_at;
   bit spec_write_ring;
+
+  // Each entry of each queue in turn takes a consumer, with the entries below it held by
+  // micro-ops that wait for a load. The consumers meet the cancel patterns with a source marked
+  // by one load port or by both, and with the other source presented ready or made firm by a load.
+  function automatic int plan_entry_sweep(int at);
+    for (int r = 0; r < depth; r++) begin
+      int hold;
+      hold = LOAD_LABEL + next_label;
+      next_label += 2;
+      for (int i = 0; i < r; i++)
+        for (int q = 0; q < 4; q++) plan_uop(at + i, q, -1, 1 + (i + q) % 4, 1, 3'b000, 3'b000, -2, hold);
+      at += r + 1;
+      for (int j = 0; j < 8; j++) begin
+        int x;
+        int y;
+        int z;
+        int c;
+        int tag_at;
+        int source [2];
+        x = LOAD_LABEL + next_label;
+        y = x + 1;
+        z = x + 2;
+        c = next_label + 3;
+        next_label += 8;
+        tag_at = at + 3;
+        case (j)
+          0: source = '{x, -2};
+          1: source = '{-2, x};
+          2: source = '{y, x};
+          3: source = '{z, y};
+          4: source = '{x, y};
+          5: source = '{x, x};
+          6: source = '{x, -2};
+          default: source = '{z, x};
+        endcase
+        for (int q = 0; q < 4; q++)
+          plan_uop(at, q, c + q, 1 + (r + j + q) % 4, 1, 3'b000, 3'b000, source[0], source[1]);
+        case (j)
+          0, 1: begin
+            plan_load(tag_at, x, 0, 1);
+            plan_load(tag_at, y, 1, 0);
+            plan_load(tag_at + 3, x, 0, 0);
+          end
+          2, 3: begin
+            if (j == 3) plan_load(tag_at - 2, z, 0, 0);
+            plan_load(tag_at, x, 0, 0);
+            plan_load(tag_at, y, 1, 1);
+            plan_load(tag_at + 3, y, 1, 0);
+          end
+          4: begin
+            plan_load(tag_at, x, 0, 1);
+            plan_load(tag_at, y, 1, 1);
+            plan_load(tag_at + 3, x, 0, 0);
+            plan_load(tag_at + 3, y, 1, 0);
+          end
+          5: begin
+            plan_load(tag_at, x, 0, 1);
+            plan_load(tag_at, x, 1, 0);
+          end
+          6: begin
+            plan_load(tag_at, x, 0, 0);
+            plan_load(tag_at, x, 1, 1);
+          end
+          default: begin
+            plan_load(tag_at - 1, z, 1, 0);
+            plan_load(tag_at, x, 0, 1);
+            plan_load(tag_at, x, 1, 1);
+            plan_load(tag_at + 3, x, 0, 0);
+          end
+        endcase
+        at += 9;
+      end
+      plan_load(at, hold, 0, 1);
+      plan_load(at + 3, hold, 1, 0);
+      at += 12 + r;
+    end
+    return at;
+  endfunction
+
+  // a branch on each checkpoint ID, flushed while an older producer of latency 2 to 4 sits in
+  // the delay line of each port, with rob_id placed so that the flush compare meets every wrap case
+  int sweep_index;
+  int sweep_next;
+
+  function automatic void script_flush();
+    int n;
+    int q;
+    int latency;
+    int gap;
+    int base;
+    int load;
+    int at;
+    int target;
+    int removed [6];
+    if (cycle < core_release_cycle + 6 || sweep_index > 64) return;
+    if (cycle == core_release_cycle + 6 && sweep_index == 0) begin
+      set_profile("quiet");
+      sweep_next = cycle;
+    end
+    if (cycle < sweep_next || rob.size() > 0 || plan.size() > 0 || plan_flushes.size() > 0) return;
+    if (sweep_index == 64) begin
+      set_profile("flush");
+      stop_cycle = cycle + 2500;
+      sweep_index++;
+      return;
+    end
+    n = sweep_index;
+    q = n % 4;
+    case (n / 16)
+      0: begin latency = 3; gap = 1; end
+      1: begin latency = 4; gap = 1; end
+      2: begin latency = 4; gap = 2; end
+      default: begin latency = 2; gap = 1; end
+    endcase
+    case ((n / 4) % 4)
+      0: target = 'h0fb;
+      1: target = 'h1fb;
+      2: target = 'h17a;
+      default: target = 'h07a;
+    endcase
+    at = cycle;
+    base = next_label;
+    load = LOAD_LABEL + base;
+    next_label += 12;
+
+    // older flag writers, which move the free list head between checkpoints
+    plan_uop(at, 0, base, 1, 1, 3'b000, 3'b111, -2, -2);
+    plan[plan.size() - 1].rob_at = target + rnd(3);
+    plan_uop(at, 1, base + 1, range(1, 4), 1, 3'b001, 3'b010, -2, -2);
+
+    // producer selected gap cycles before the flush, its dependant, and the branch
+    plan_uop(at + 1, q, base + 2, latency, 1, 3'b000, 3'b111, load, -2);
+    plan_uop(at + 2, 2, base + 3, range(1, 4), 1, 3'b111, 3'b000, base + 2, -2);
+    plan_uop(at + 2, 3, base + 4, 1, 0, 3'b000, chance(50) ? 3'b111 : 3'b000, -2, -2);
+    plan[plan.size() - 1].ckpt_take = 1;
+    plan[plan.size() - 1].ckpt_id = n;
+
+    // younger micro-ops, in the delay lines or selected when the flush comes
+    plan_uop(at + 3, (q + 1) % 4, base + 5, 4, 1, 3'b000, 3'b111, -2, -2);
+    plan_uop(at + 4, (q + 2) % 4, base + 6, 3, 1, 3'b000, 3'b011, -2, -2);
+    for (int k = 0; k < 4; k++)
+      plan_uop(at + 5, k, base + 7 + k, (k - q) % 2 == 0 ? 4 : 3, 1, 3'b000, k == q ? 3'b111 : 3'b000, -2, -2);
+
+    plan_load(at + 7 - gap, load, n & 1, 0);
+    plan_flushes.push_back('{cycle: at + 8, label: base + 4});
+
+    // The removed micro-ops would broadcast from one to three cycles after the flush. Their
+    // tags go at once to new producers, whose consumers come just late enough to see only
+    // those broadcasts in the dispatch history.
+    removed = '{base + 5, base + 6, base + 7 + (q + 1) % 4, base + 7 + (q + 3) % 4, base + 7 + q, base + 7 + (q + 2) % 4};
+    for (int i = 0; i < 6; i++) begin
+      int when;
+      int slot;
+      when = at + 12 + i / 2;
+      slot = 2 * (i % 2);
+      plan_uop(when, slot, base + 12 + 2 * i, 1, 1, 3'b000, 3'b000, -2, -2);
+      plan[plan.size() - 1].dst_like = removed[i];
+      plan_uop(when, slot + 1, base + 13 + 2 * i, range(1, 4), 1, 3'b000, 3'b000, base + 12 + 2 * i, -2);
+    end
+    next_label += 12;
+    sweep_index++;
+    sweep_next = at + 14;
+  endfunction
 
   // full-width flag writers with retirement stalled, then retirement
   function automatic void script_drain();
@@ -2001,17 +2251,30 @@ module isq_tb;
   int toggle_start;
   int toggle_end;
 
-  // core reset alone in mid-traffic, with the ring running and a limit changed
+  // core reset alone in mid-traffic, with the ring running and its registers changed
+  // Resets longer than a transfer let the ring node see the core's request for a fresh copy,
+  // which must then bring back the lowered limits and SPEC_WAKEUP off. The last reset finds
+  // the defaults again.
   function automatic void script_reset_core();
     int base;
+    int length [5];
+    length = '{3, 40, 7, 90, 5};
     base = core_release_cycle_first + 6;
-    if (cycle == base + 10 && resets_done == 0) ring_write(ring_edge + 2, 8'h42, 16'h0005);
-    if (cycle == base + 120 + 150 * resets_done && resets_done < 3) begin
-      request_core_reset(3 + resets_done * 2);
+    if (cycle == base + 10 && resets_done == 0) begin
+      ring_write(ring_edge + 2, 8'h42, 16'h0005);
+      ring_write(ring_edge + 3, 8'h44, 16'h0000);
+      ring_write(ring_edge + 4, 8'h40, 16'(depth - 3));
+    end
+    if (cycle == base + 120 + 200 * resets_done && resets_done < 5) begin
+      request_core_reset(length[resets_done]);
       resets_done++;
     end
-    if (resets_done == 2 && cycle == core_release_cycle + 30) ring_write(ring_edge + 1, 8'h42, 16'(depth));
-    if (resets_done == 3 && cycle == core_release_cycle + 200) stop_cycle = cycle;
+    if (resets_done == 4 && cycle == core_release_cycle + 30) begin
+      ring_write(ring_edge + 1, 8'h42, 16'(depth));
+      ring_write(ring_edge + 2, 8'h44, 16'h0001);
+      ring_write(ring_edge + 3, 8'h40, 16'(depth));
+    end
+    if (resets_done == 5 && cycle == core_release_cycle + 200) stop_cycle = cycle;
   endfunction
 
   int resets_done;
@@ -2127,6 +2390,11 @@ module isq_tb;
              test, stat_flushes, stat_full_flushes, stat_flush_again, stat_flush_dispatch, stat_flush_retire, stat_flush_cancel);
     $display("run %s: %0d ring register changes, %0d ring reads, at most %0d model candidates, %0d free list audits, %0d sources checked",
              test, stat_ring_changes, ring_reads, stat_max_candidates, audits_passed, wake_checks);
+    if (stat_tag_reuse > 0) $display("run %s: %0d tags of removed micro-ops given again at once", test, stat_tag_reuse);
+    if (stat_flushes > 0)
+      $display("run %s: flushes met older broadcasts in the delay lines %0d/%0d/%0d/%0d times and younger ones %0d/%0d/%0d/%0d times (ports 0 to 3)",
+               test, stat_line_kept[0], stat_line_kept[1], stat_line_kept[2], stat_line_kept[3],
+               stat_line_removed[0], stat_line_removed[1], stat_line_removed[2], stat_line_removed[3]);
     if (r5_count > 0)
       $display("run %s: %0d single-cycle micro-ops behind four-cycle ones waited at most %0d cycles", test, r5_count, r5_max_wait);
     finished = 1;
@@ -2151,6 +2419,9 @@ module isq_tb;
     stat_flush_retire = 0;
     stat_flush_cancel = 0;
     stat_flush_again = 0;
+    stat_line_kept = '{0, 0, 0, 0};
+    stat_tag_reuse = 0;
+    stat_line_removed = '{0, 0, 0, 0};
     flushed_before = 0;
     window_accepted = 0;
     window_issued = 0;
@@ -2216,6 +2487,8 @@ module isq_tb;
     ring_stop_edge = 0;
     resets_done = 0;
     order_index = 0;
+    sweep_index = 0;
+    sweep_next = 0;
     set_profile(test == "random" ? "random" : test);
     void'($value$plusargs("p_slot=%d", p_slot));
     void'($value$plusargs("p_dep_alu=%d", p_dep_alu));
@@ -2237,7 +2510,10 @@ module isq_tb;
         window_end = 3000;
       end
       "latency", "wakeup", "cancel": set_profile("quiet");
-      "flush": stop_cycle = 2600;
+      "flush": begin
+        stop_cycle = NEVER;
+        set_profile("quiet");
+      end
       "drain": ;
       "ring": stop_cycle = 6000;
       "reset_core": ;
