@@ -10,7 +10,7 @@ import re
 import sys
 from collections import defaultdict
 
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
