@@ -17,10 +17,14 @@ place-A     (work)  placement    -118.3    -66,349   not run  0          n/a   d
 place-D     (work)  placement    +32.0     0         not run  0          n/a   depth 16         ``placement.rst``
 place-18    d87f3bc placement    +69.4     0         not run  0          n/a   10,579 um2, 55%  this table
 place-17    e6c6a14 placement    -1.1      -1.1      not run  0          n/a   8,867 um2, 48%   this table
+place-t     (work)  placement    +66.2     0         not run  0          n/a   depth 17         ``rtl_timing.rst``
+route-C     (work)  route, GDS   +8.7      0         +8.3     0          0     10,172 um2, 57%  ``layout.rst``
+freeze      9bd8874 sign-off     +68.9     0         +6.8     0          0     49,364 cells     ``signoff.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
-Rows marked "(work)" ran on a working state of the RTL before it was first
-committed. place-18 and place-17 are ``make ci`` followed by ``make
+Rows marked "(work)" ran on a working state of the RTL before it was
+committed (route-C on the depth-16 netlist). The freeze row is the whole
+sign-off run, whose slack, hold and DRC figures are sign-off's own. place-18 and place-17 are ``make ci`` followed by ``make
 pnr-report`` in a clean clone of the named commit. At depth 17 all twenty
 worst paths start at ``fl_rob_id`` and end at the broadcast delay lines and
 the credit counters, 18 to 21 cells deep with 7% wire delay; the fix belongs

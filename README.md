@@ -10,11 +10,11 @@ ports with a cancel one cycle later. A register ring node sets a credit limit
 per queue and can turn speculative wakeup off. The block is one flat level,
 `isq`, with 17 SRAM macros (16 payload register files, one checkpoint memory).
 
-![Placed layout at commit e6c6a14](runs/layout.png)
+![Routed layout of the frozen design](runs/layout.png)
 
-Placed layout at commit e6c6a14 (171.9 x 107.5 um core): the rename strip
-and the checkpoint SRAM at the top, the four queue columns, the row of 16
-payload SRAMs and the issue registers along the south edge.
+Routed layout of the frozen design, commit 9bd8874 (core 172.8 x 108.0 um):
+the rename strip and the checkpoint SRAM at the top, the four queue columns,
+the row of 16 payload SRAMs and the issue registers along the south edge.
 
 ## RTL freeze
 
@@ -26,28 +26,33 @@ and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 
 ## Targets and results
 
-The design is not signed off. The table gives each target of the
-specification against the newest measured figure and the commit it comes
-from. Placed timing uses placement parasitics and ideal clocks, and both SRAM
-views are typical only, so timing figures are estimates.
+The design is not signed off: static IR drop fails (signoff/pending). The
+table gives each target of the specification against the newest measured
+figure and the run and commit it comes from. The whole sign-off run is
+described in [runs/signoff.rst](runs/signoff.rst). Both SRAM views are typical
+only, so timing, power and drop figures that touch them are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dispatched per cycle, workload | at least 4 | 4.00 (9,599 of 9,600 in 2,400 cycles) | bench workload, e6c6a14 |
-| issued per cycle, workload | at least 4 | 4.00 (9,599 of 9,600) | bench workload, e6c6a14 |
-| dispatch to issue, ready operands | at most 8 cycles | 6 | bench latency, e6c6a14 |
-| single-cycle producer to dependant | 1 cycle | 1 | bench latency, e6c6a14 |
-| cells, planned size | about 50,000 | 48,245 at QUEUE_DEPTH 17 | synthesis, d87f3bc |
-| core clock, slow corner | 1.25 ns | placed WNS -1.1 ps, trial target -62 ps | place-17, e6c6a14 |
-| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | not met: `fl_` paths at -1.1 ps | place-17, e6c6a14 |
-| starting utilization | 48% | 47.89% | place-17, e6c6a14 |
-| aspect ratio | 1.6:1 | 1.600 (core) | place-17, e6c6a14 |
-| SLVT share of instances | at most 25% | 7.0% (placed) | place-17, e6c6a14 |
-| uncertainty, derates, port budgets | 35/8 ps, 5%, per edge | sdc, constrained, exceptions pass | early sign-off, e6c6a14 |
-| mutants caught | 85% and 70% | 28 of 30, 19 of 20 | CI, e6c6a14 |
-| placed netlist equal to RTL | proved | equivalent | CI, e6c6a14 |
-| hold, clock tree, routing, DRC, LVS | clean | not yet run on this commit | open |
-| static IR drop | at most 3% per rail | not yet run | open |
+| dispatched per cycle, workload | at least 4 | 4.00 (9,599 of 9,600 in 2,400 cycles) | bench workload, 9bd8874 |
+| issued per cycle, workload | at least 4 | 4.00 (9,599 of 9,600) | bench workload, 9bd8874 |
+| dispatch to issue, ready operands | at most 8 cycles | 6 | bench latency, 9bd8874 |
+| single-cycle producer to dependant | 1 cycle | 1 | bench latency, 9bd8874 |
+| cells, planned size | about 50,000 | 49,364 at QUEUE_DEPTH 17 | sign-off size, 9bd8874 |
+| setup, slow corner, 1.25 ns | slack at least 0 | +68.9 ps (func), +5.43 ns (shift) | whole sign-off, 9bd8874 |
+| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +68.9 ps (worst path, `fl_`) | whole sign-off, 9bd8874 |
+| hold, fast corner | slack at least 0 | +6.8 ps (func and shift) | whole sign-off, 9bd8874 |
+| uncertainty, derates, port budgets | 35/8 ps, 5%, per edge | sdc, constrained, exceptions pass | early sign-off in CI, 9bd8874 |
+| starting utilization | 48% | 47.88% (57% after tree and repair) | floorplan check, 9bd8874 |
+| aspect ratio | 1.6:1 | 1.600 (core) | floorplan check, 9bd8874 |
+| SLVT share of instances | at most 25% | 5.4% | `make pnr-reports`, 9bd8874 |
+| clock skew, `clk`, slow corner | | 35.7 ps over 9,934 registers | `make pnr-reports`, 9bd8874 |
+| static IR drop | at most 3% per rail | 7.89% VDD, 7.50% VSS: fails | whole sign-off, 9bd8874 |
+| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | whole sign-off, 9bd8874 |
+| coverage | 90% lines and branches | 100% and 100% | whole sign-off, 9bd8874 |
+| mutants caught | 85% and 70% | 29 of 30, 20 of 20 | whole sign-off, 9bd8874 |
+| scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 76, all flush | `make scan-flush`, 9bd8874 |
+| no unknown output after reset | none | 0 of 945 samples | `make x-check`, 9bd8874 |
 | kit-update ECO | requirement 6 | not started | open |
 
 Runs and their records are in [runs/](runs/README.rst).
@@ -55,24 +60,22 @@ Runs and their records are in [runs/](runs/README.rst).
 ## Status
 
 Closed:
-- RTL of every unit at full size, QUEUE_DEPTH set to 17 from the measured
-  cell count (runs/synthesis.rst).
-- Self-checking testbench with a cycle reference model, eleven runs, passing
-  in sign-off's bench check; mutants pass their bars.
-- Constraints for the `func` and `shift` modes, synthesis, floorplan, power
-  grid, scan swap and stitch, placement within the trial target.
-- Scan shift simulation through every chain and the four-state X check
-  (runs/dft.rst).
+- RTL of every unit at full size, frozen at f098e0b with QUEUE_DEPTH 17 set
+  from the measured cell count (runs/synthesis.rst).
+- Self-checking testbench with a cycle reference model, eleven runs; coverage
+  100% of lines and branches, mutants 29 of 30 and 20 of 20. The one
+  survivor changes the flush compare only for an entry whose `rob_id` equals
+  the branch's in its low eight bits, which legal traffic never presents.
+- Constraints for `func` and `shift`, synthesis, floorplan on the frozen
+  outline, scan swap and stitch, clock tree, routing, fill and GDS.
+- Whole sign-off run in both modes at every corner: every check that
+  finished passes except static IR drop (runs/signoff.rst).
+- The project's own checks: floorplan and scan targets, scan shift through
+  every chain, four-state X check, SLVT share, skew and insertion delay.
 
 Open:
-- The `fl_` paths keep no setup reserve at placement (target 60 ps for the
-  kit update); the cause is the logic depth of the flush compare in the RTL
-  (runs/placement.rst).
-- Clock tree, routing, GDS and a whole sign-off run in both modes.
-- Coverage in CI, RTL freeze and the outline that it fixes.
-- Three mutants of the CI draw survive (the wrap bit of the delay line's
-  flush compare, and two terms of the cancel logic of an entry) and need
-  better tests.
+- Static IR drop, 7.9% against 3%: the power grid is to be redesigned
+  (denser, wider M8 and M9 straps and pins over every M9 strap).
 - The kit-update ECO and the hand-off views.
 
 ## Use
