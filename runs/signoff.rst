@@ -71,9 +71,13 @@ eight M9 pin shapes. The grid has M8 and M9 straps of 1.6 um at a pitch of
 21.6 um, M7 at 10.8 um and M5 and M6 at 5.4 um, and the SRAMs reach M6 only
 through M5 straps of 0.12 um over their M4 pins. The payload row draws 24 mW
 of the SRAM estimate in a band about 17 um tall along the south edge. The
-cause is the sparse upper mesh and the few feed points; the grid needs
-denser, wider M8 and M9 straps and pins over every M9 strap. That redesign
-is open, and both items stand in ``signoff/pending``.
+cause is the sparse upper mesh: the M8 straps at 21.6 um miss the SRAM row,
+M7 runs in the channels beside the SRAMs, and each SRAM reaches M6 over nine
+M5-M6 vias per rail. Trials of denser grids are recorded in ``ir.rst``: with
+M8 and M9 at 10.8 um and M7 over every SRAM the drop read 1.13% and 1.56%,
+but setup fell from +67 to +22 ps on the ``fl_`` paths, below the 60 ps
+reserve, so the grid waits for its own timing closure. Both items stand in
+``signoff/pending``.
 
 Not finished in this run
 ------------------------
