@@ -12,8 +12,23 @@ that touches an SRAM is an estimate.
 Verdict
 -------
 
-The run is not signed off. Static IR drop fails on both rails; every other
-check that finished passed (lines from the report)::
+The run is not signed off. Its last line::
+
+    SIGNOFF FAIL isq (not signed off): 23 passed; failed: ir, clocks, sdc, constrained, exceptions;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static IR drop fails on both rails. The checks clocks, sdc, constrained and
+exceptions were not judged: the timing audit of the ``func`` mode at the slow
+corner, which they share, had not finished after the 60-minute time-out::
+
+    ERROR clocks       0 of 1 items passed, 4601 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The configuration now sets ``patience = 3`` for the next run. The same audit
+finished in a partial run on the depth-16 layout (clocks passed there with a
+port skew of 22.8 ps), and sdc, constrained and exceptions pass in the early
+run of every CI landing on the placed design. Every other check passed (lines
+from the report)::
 
     PASS  placement    4 of 4 items passed
     PASS  design       14 of 14 items passed
@@ -79,7 +94,11 @@ but setup fell from +67 to +22 ps on the ``fl_`` paths, below the 60 ps
 reserve, so the grid waits for its own timing closure. Both items stand in
 ``signoff/pending``.
 
-Not finished in this run
-------------------------
+Figures recorded
+----------------
 
-See the section on the remaining checks below.
+``--record`` wrote the run's main figures to ``signoff.csv``: 49,670 cells
+after synthesis, core 18,662.4 um2, die 19,894.1 um2, cell area 8,886.3 um2,
+wire length 483,820 um, power 121.0 mW on the workload (of which about 98 mW
+is the SRAM estimate), setup slack 68.9 ps and hold slack 6.8 ps. The goals
+passed (4 of 4).

@@ -1,5 +1,7 @@
 include = "signoff/isq.limits.toml"
 design = "design.json"
+# the timing audit of each mode and corner took about an hour at 10,000 registers, past the default time-out
+patience = 3
 
 [files]
 synth = "build/synth/synth.v"

@@ -26,7 +26,8 @@ and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 
 ## Targets and results
 
-The design is not signed off: static IR drop fails (signoff/pending). The
+The design is not signed off: static IR drop fails, and the clock, sdc,
+constraint and exception checks of the whole run timed out (signoff/pending). The
 table gives each target of the specification against the newest measured
 figure and the run and commit it comes from. The whole sign-off run is
 described in [runs/signoff.rst](runs/signoff.rst). Both SRAM views are typical
@@ -42,7 +43,7 @@ only, so timing, power and drop figures that touch them are estimates.
 | setup, slow corner, 1.25 ns | slack at least 0 | +68.9 ps (func), +5.43 ns (shift) | whole sign-off, 9bd8874 |
 | setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +68.9 ps (worst path, `fl_`) | whole sign-off, 9bd8874 |
 | hold, fast corner | slack at least 0 | +6.8 ps (func and shift) | whole sign-off, 9bd8874 |
-| uncertainty, derates, port budgets | 35/8 ps, 5%, per edge | sdc, constrained, exceptions pass | early sign-off in CI, 9bd8874 |
+| uncertainty, derates, port budgets | 35/8 ps, 5%, per edge | sdc, constrained, exceptions pass on the placed design; not judged on the routed one (time-out) | early sign-off in CI, 9bd8874 |
 | starting utilization | 48% | 47.88% (57% after tree and repair) | floorplan check, 9bd8874 |
 | aspect ratio | 1.6:1 | 1.600 (core) | floorplan check, 9bd8874 |
 | SLVT share of instances | at most 25% | 5.4% | `make pnr-reports`, 9bd8874 |
@@ -68,14 +69,19 @@ Closed:
   the branch's in its low eight bits, which legal traffic never presents.
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, scan swap and stitch, clock tree, routing, fill and GDS.
-- Whole sign-off run in both modes at every corner: every check that
-  finished passes except static IR drop (runs/signoff.rst).
+- Whole sign-off run in both modes at every corner (runs/signoff.rst): 23
+  checks pass; static IR drop fails; clocks, sdc, constrained and exceptions
+  timed out after 60 minutes and were not judged (the early run in CI passes
+  the last three on the placed design).
 - The project's own checks: floorplan and scan targets, scan shift through
   every chain, four-state X check, SLVT share, skew and insertion delay.
 
 Open:
-- Static IR drop, 7.9% against 3%: the power grid is to be redesigned
-  (denser, wider M8 and M9 straps and pins over every M9 strap).
+- Static IR drop, 7.9% against 3%: a denser grid read 1.13% in a trial but
+  cost 45 ps of setup on the flush paths (runs/ir.rst); it needs its own
+  timing closure.
+- A whole sign-off run with `patience = 3`, so that the timing audit
+  finishes and clocks, sdc, constrained and exceptions are judged.
 - The kit-update ECO and the hand-off views.
 
 ## Use
