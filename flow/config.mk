@@ -87,6 +87,10 @@ export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC_FILE      = $(SDC_FILE)
 
+# setup is repaired to 60 ps of slack at the slow corner, which the late kit update spends on added
+# wire capacitance and replaced cells
+export SETUP_SLACK_MARGIN = 60
+
 # hold is repaired 10 ps past the 8 ps of uncertainty, for the change from estimated to extracted wires
 export HOLD_SLACK_MARGIN = 10
 

@@ -69,6 +69,8 @@ B   as A                                              M5 straps 0.24 wide at 1.0
 C   M7 pitch 10.8 at offset 6.2 (one pair over each   M5 straps 0.216 wide at 1.08 pitch
     SRAM), M8 and M9 as A
 D   M8 and M9 as A, nothing else                      none
+E   as C, with repair to 60 ps of setup slack         as C
+    (``SETUP_SLACK_MARGIN``)
 === ================================================ =================================
 
 Run B stopped at the power grid step, because 0.24 um is not a legal M5
@@ -92,6 +94,7 @@ A   8.3 mV, 1.19%  11.0 mV, 1.57% 0     +35.4 ps    +6.9 ps    412,944
 B   not built      not built      n/a   n/a         n/a        n/a
 C   7.9 mV, 1.13%  10.9 mV, 1.56% 0     +21.9 ps    +9.3 ps    477,736
 D   not run        not run        0     +32.7 ps    +8.5 ps    477,736
+E   7.9 mV, 1.13%  10.9 mV, 1.56% 0     +70.0 ps    +9.1 ps    477,736
 === ============== ============== ===== =========== ========== ============
 
 M7 capacity is the global router's count of M7 resources in the run. No run
@@ -123,10 +126,26 @@ not found. The worst paths of A and C are the ``fl_`` and flush-credit paths,
 which are meant to keep 60 ps of setup margin. None of the trials kept it,
 so the proposed grid needs a timing closure pass of its own.
 
+Timing of the chosen grid
+-------------------------
+
+The worst path of run C went from ``u_queue3.flushed_entries[6]`` through the
+count of flushed entries (a chain of eleven FAx1 cells) into
+``u_dispatch.g_credit[3].outstanding[4]``, at +21.9 ps, and the repair after
+the tree stopped as soon as slack was positive. Run E is run C with the repair
+after the tree and after global routing aimed at 60 ps of setup slack, the
+margin that the kit update needs on the loop and the ``ld_`` and ``fl_`` paths.
+Repair at that margin started from -32.8 ps after the tree, ended at
++70.0 ps after routing (flow report), with hold at +9.1 ps, no router
+violation and 10,608 um2 of cells against 10,631 um2 in the reference. Power
+read 121.2 mW and IR drop 1.56% on the worse rail (VSS), from ``signoff run
+... --only power,ir`` on run E, 16 minutes on 4 threads.
+
 Proposed change
 ---------------
 
-Run C is proposed. It passed the IR check with 1.4 points of margin on the
+Run C is proposed, and was applied together with the repair margin of run E
+(``SETUP_SLACK_MARGIN = 60`` in ``flow/config.mk``). It passed the IR check with 1.4 points of margin on the
 worse rail (VSS, 1.56%), routed clean, met setup and hold, and leaves the
 signal layers as much room as the reference grid. Its change to
 ``flow/pdn.tcl``::
