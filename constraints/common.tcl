@@ -52,10 +52,12 @@ set_output_delay {*}$core_edge -min 0 $core_scan_out
 
 # ring_clk: register ring and scan chain 7, west edge
 set ring_scan_delay [expr {0.4 * $ring_period}]
-set_input_delay {*}$ring_edge -max 4000 [get_ports ring_in_*]
-set_input_delay {*}$ring_edge -min 0 [get_ports ring_in_*]
-set_output_delay {*}$ring_edge -max 4000 [get_ports ring_out_*]
-set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
+set ring_inputs [get_ports -filter "direction == input" {ring_in_* ring_out_*}]
+set ring_outputs [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
+set_input_delay {*}$ring_edge -max 4000 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 4000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
 set_input_delay {*}$ring_edge -max $ring_scan_delay [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_edge -max $ring_scan_delay [get_ports {scan_out[7]}]

@@ -131,10 +131,12 @@ port                 dir   width description
 ``ring_in_write``    in    1     1 for a write, 0 for a read
 ``ring_in_addr``     in    8     register address
 ``ring_in_data``     in    16    write data, or read data of an earlier node
+``ring_in_ready``    out   1     the node takes the packet on ``ring_in`` at this edge
 ``ring_out_valid``   out   1     a packet leaves
 ``ring_out_write``   out   1
 ``ring_out_addr``    out   8
 ``ring_out_data``    out   16
+``ring_out_ready``   in    1     the next node takes the packet on ``ring_out``
 ==================== ===== ===== ======================================================
 
 Registers
@@ -185,6 +187,13 @@ holds, and as not ready otherwise:
 
 A source that is not ready when the group is presented becomes ready through
 a wakeup inside the block, however close the wakeup was to the presentation.
+
+The rules are judged in the cycle in which the group is accepted. A group that
+waits at the port while ``disp_ready`` is 0 keeps its micro-ops, but rename
+must update its ready bits in every cycle, so that at acceptance they include
+every wakeup seen at the ports up to the previous cycle. The block keeps only
+the last three cycles of wakeups for a new group, so a source left not ready
+after a longer wait would never become ready.
 
 Flag rename
 ~~~~~~~~~~~
@@ -276,6 +285,12 @@ the flag register that the micro-op sees for that group, at any time after its
 allocation, and a flag register whose writer has retired or has broadcast is
 ready.
 
+The broadcast of a micro-op that a flush in ``F`` removes is no wakeup for a
+group presented after ``F``. Every micro-op younger than ``fl_rob_id`` counts
+as removed here, one that appears on ``iss_`` in ``F`` included. Rename may give the removed micro-op's destination
+to a new producer from ``F+1`` on, and a consumer of the new producer must not
+take the old broadcast for its own.
+
 Select
 ~~~~~~
 
@@ -360,6 +375,10 @@ A micro-op leaves in these cycles:
 A lowered limit returns no credit until the count has fallen below it. A raised
 limit returns the difference in the cycle after it takes effect.
 
+A core reset sets each count to the default limit (depth), as held by rename,
+and rename's own credit counters reset to the same value. No credit is returned
+at start-up, so none can be lost while rename is still in reset.
+
 Requests that meet
 ------------------
 
@@ -385,15 +404,30 @@ ring write and ring reset                    the register returns to its default
                                              sent to the core as a new transfer
 ring write during a transfer to the core     the transfer in progress completes, and the new value
                                              follows as a second transfer
+ring packet during a ring reset              not taken, since ``ring_in_ready`` is 0; the sender holds
+                                             it until the first edge after the reset at which
+                                             ``ring_in_ready`` is 1
 ============================================ ==========================================================
 
 Ring
 ----
 
-The ring node takes a packet from ``ring_in`` at each rising edge of
-``ring_clk`` and gives it on ``ring_out`` after that edge, so a packet takes one
-ring cycle. A read of an owned address leaves with ``ring_out_data`` set to the
-register's value. Every other packet leaves unchanged. While
+A packet passes from one node to the next at a rising edge of ``ring_clk`` at
+which its valid and the receiver's ready are both 1 (``ring_in_valid`` and
+``ring_in_ready`` on the way in, ``ring_out_valid`` and ``ring_out_ready`` on the
+way out). The sender holds the packet, unchanged, until that edge.
+
+The node holds up to two packets and passes them on in the order taken. A
+packet taken at an edge is on ``ring_out`` after that edge when the node holds
+no older packet, so a packet takes one ring cycle while the next node is ready.
+A packet on ``ring_out`` stays there until the next node takes it.
+``ring_in_ready`` is driven from registers and does not depend on
+``ring_in_valid`` or ``ring_out_ready`` of the same cycle. It is 0 while the
+node holds two packets and while the ring domain is in reset, and 1 otherwise.
+
+A write to an owned address takes effect at the edge at which the node takes
+the packet. A read of an owned address leaves with ``ring_out_data`` set to the
+register's value at that edge. Every other packet leaves unchanged. While
 ``ring_out_valid`` is 0, the other ``ring_out`` fields are 0.
 
 The core works on its own copy of the five registers. After each change on the
@@ -419,8 +453,9 @@ rename and the credit counts are emptied. ``iss_valid`` and ``disp_ready`` are
 defaults.
 
 Count the first rising edge of ``clk`` at which ``rst_n`` is 1 as edge 1. After
-edge 3, ``crd_count`` returns the default limit of each queue. After edge 4,
-``disp_ready`` is 1 and a group can be accepted. The core domain also asks
+edge 4, ``disp_ready`` is 1 and a group can be accepted. ``crd_count`` stays 0
+until a micro-op leaves or a limit rises, since rename starts with the default
+credits (section Credits). The core domain also asks
 the ring node for a fresh copy of its registers, which arrives as a limit and
 mode change.
 
@@ -430,10 +465,13 @@ dispatched after the reset.
 Ring reset (``ring_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring registers return to their defaults, and ``ring_out_valid`` is 0 while
-the reset lasts. Count the first rising edge of ``ring_clk`` at which
-``ring_rst_n`` is 1 as edge 1. Packets are taken from edge 3 on, and the
-defaults are then sent to the core as a new transfer. A transfer under way when
+The ring registers return to their defaults and packets held in the node are
+dropped. ``ring_in_ready`` is 0 from the assertion of the reset, and
+``ring_out_valid`` from the first rising edge of ``ring_clk`` in the reset,
+until the reset ends. Count the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is 1
+as edge 1. After edge 2, ``ring_in_ready`` is 1, so the first packet is taken
+at edge 3. A packet presented earlier waits at the port. The defaults are sent
+to the core as a new transfer. A transfer under way when
 the reset falls completes with the value that it carries. The core keeps
 running on its copy until the new one arrives.
 

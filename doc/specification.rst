@@ -383,6 +383,12 @@ from two cycles after the tag. Micro-ops in D0 to D2 then compare with each
 broadcast and cancel while they pass, and the entries take over from the end of
 D2.
 
+The window covers a group only from its acceptance. A group that waits at the
+port while ``disp_ready`` is 0 must therefore have its ready bits updated by
+rename in every cycle, and the interface specification requires that (section
+Source readiness). A group held with the bits of its first presentation would
+lose a wakeup that fell more than three cycles before its acceptance.
+
 Each integer broadcast in the history keeps its producer's ``rob_id``, and a
 flush invalidates those of the producers that it removes. Rename frees their
 tags and can give them to new producers, whose consumers would otherwise match
@@ -401,20 +407,32 @@ falls when a micro-op leaves, and a credit is returned only while the count is
 below the queue's ``QUEUE_LIMIT`` register. A lowered limit therefore applies
 once the queue has drained below it, and a raised limit returns the difference
 at once (design review, finding R4). Because the count cannot exceed the depth, a
-return fits the 5-bit ``crd_count`` field. After a core reset the count is 0,
-and the first return hands rename the full default limit. The rule as seen at
-the ports is in the interface specification, section Credits.
+return fits the 5-bit ``crd_count`` field. A core reset sets the count to the
+default limit (depth), which rename also holds as credits after its own reset,
+and the core copy of the limits resets to the same value. No credit is returned
+at start-up, so none can be lost while rename is still in reset. The rule as
+seen at the ports is in the interface specification, section Credits.
 
 Register ring and its crossing
 ------------------------------
 
 The ring node in ``isq_ring`` owns ``QUEUE_LIMIT0`` to ``QUEUE_LIMIT3`` and
-``SPEC_WAKEUP`` and runs on ``ring_clk``. The core works on a copy of the
-five registers (21 bits), which it receives over a request and acknowledge
-handshake. Request and acknowledge each cross through a two-flop synchronizer
-(``isq_sync``), and the core captures the copy only when the synchronized
-request arrives. The request for a fresh copy that the core makes after its
-reset crosses to the ring side through a synchronizer of the same kind.
+``SPEC_WAKEUP`` and runs on ``ring_clk``. Packets enter and leave with a valid
+and ready handshake. The node holds up to two packets, one in the output stage
+that drives ``ring_out`` and one in a skid stage that fills only while the next
+node holds ``ring_out_ready`` at 0. ``ring_in_ready`` is 1 while the skid stage
+is empty and the ring domain is out of reset, and it is formed from those two
+registers alone. A ready that followed ``ring_out_ready`` would close a
+combinational loop, because the nodes form a ring. An owned register is read
+into the packet, or written, at the edge at which the node takes the packet,
+and only a write that is taken starts a transfer to the core.
+
+The core works on a copy of the five registers (21 bits), which it receives
+over a request and acknowledge handshake. Request and acknowledge each cross
+through a two-flop synchronizer (``isq_sync``), and the core captures the copy
+only when the synchronized request arrives. The request for a fresh copy that
+the core makes after its reset crosses to the ring side through a synchronizer
+of the same kind.
 
 The ring side loads its source register only while the handshake is idle. A
 ring reset neither clears that register nor drops the request while a
@@ -434,16 +452,20 @@ logic behind it is in reset.
 =============== ================================================================================
 reset           effect
 =============== ================================================================================
-core alone      Queues, dispatch and issue pipelines, delay lines, wakeup history, flag
-                rename and credit counts are emptied, and ``disp_ready`` and ``iss_valid``
-                are 0. The core copy of the ring registers returns to the defaults. After
-                release the core returns the default limits as credits, raises
+core alone      Queues, dispatch and issue pipelines, delay lines, wakeup history and flag
+                rename are emptied, and ``disp_ready``, ``iss_valid`` and ``crd_count``
+                are 0. The credit counts start at the default limits, as rename's own
+                counters do, so no credit is returned at start-up. The core copy of the
+                ring registers returns to the defaults. After release the core raises
                 ``disp_ready`` and requests a fresh copy from the ring node, which takes
                 effect as any limit change does.
-ring alone      The ring registers return to their defaults and ``ring_out_valid`` is 0 while
-                the reset lasts. A transfer under way completes with the value it carries.
-                After release the defaults are sent to the core as a new transfer, and the
-                core runs on the copy it holds until then.
+ring alone      The ring registers return to their defaults and packets held in the node
+                are dropped. ``ring_in_ready`` falls with the reset synchronizer as soon as
+                ``ring_rst_n`` is asserted, so no packet is taken into a node in reset, and
+                ``ring_out_valid`` falls at the next edge of ``ring_clk``. A
+                transfer under way completes with the value it carries. After release the
+                defaults are sent to the core as a new transfer, and the core runs on the
+                copy it holds until then.
 =============== ================================================================================
 
 The edges at which each domain first accepts a transfer after its reset are

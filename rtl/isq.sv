@@ -63,10 +63,12 @@ module isq #(
   input  logic         ring_in_write,
   input  logic [7:0]   ring_in_addr,
   input  logic [15:0]  ring_in_data,
+  output logic         ring_in_ready,
   output logic         ring_out_valid,
   output logic         ring_out_write,
   output logic [7:0]   ring_out_addr,
-  output logic [15:0]  ring_out_data
+  output logic [15:0]  ring_out_data,
+  input  logic         ring_out_ready
 );
 
   // scan chains are stitched in the layout flow
@@ -75,19 +77,22 @@ module isq #(
   // resets
   logic reset_n;
   logic ring_reset_n;
+  logic ring_released;
 
   isq_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .reset_n   (reset_n)
+    .reset_n   (reset_n),
+    .released  ()
   );
 
   isq_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .arst_n    (ring_rst_n),
     .test_mode (test_mode),
-    .reset_n   (ring_reset_n)
+    .reset_n   (ring_reset_n),
+    .released  (ring_released)
   );
 
   // register ring
@@ -99,16 +104,19 @@ module isq #(
   ) u_ring (
     .ring_clk         (ring_clk),
     .ring_reset_n     (ring_reset_n),
+    .ring_released    (ring_released),
     .clk              (clk),
     .core_reset_n     (reset_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_write    (ring_in_write),
     .ring_in_addr     (ring_in_addr),
     .ring_in_data     (ring_in_data),
+    .ring_in_ready    (ring_in_ready),
     .ring_out_valid   (ring_out_valid),
     .ring_out_write   (ring_out_write),
     .ring_out_addr    (ring_out_addr),
     .ring_out_data    (ring_out_data),
+    .ring_out_ready   (ring_out_ready),
     .core_queue_limit (queue_limit),
     .core_spec_wakeup (spec_wakeup)
   );

@@ -396,6 +396,8 @@ module isq_dispatch #(
   // The count is lowered by the micro-ops that leave and then raised to the limit, and
   // the raise is the return. The grant comes late and its flush later still, so both
   // results are formed, the grant picks one and the flush of the grant decides last.
+  // A reset sets the count to depth, the credits that rename holds after its own reset,
+  // and the core copy of the limits resets to depth too, so nothing is returned at start-up.
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   for (genvar q = 0; q < 4; q++) begin : g_credit
@@ -424,7 +426,7 @@ module isq_dispatch #(
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        outstanding         <= '0;
+        outstanding         <= COUNT_WIDTH'(QUEUE_DEPTH);
         crd_count[5*q +: 5] <= '0;
       end
       else begin
@@ -435,7 +437,7 @@ module isq_dispatch #(
   end
 
   // dispatch ready
-  // It starts one cycle after the first credits, and drops for the cycle after a flush.
+  // It rises two cycles after the reset ends, and drops for the cycle after a flush.
   logic started;
 
   always_ff @(posedge clk) begin

@@ -2,12 +2,16 @@ module isq_reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic released
 );
 
   logic first;
   logic second;
   logic test_mode_n;
+
+  // released skips the test bypass, for a ready at a port that must not see the raw reset or test_mode
+  assign released = second;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin

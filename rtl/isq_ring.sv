@@ -3,22 +3,41 @@ module isq_ring #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
+  input  logic        ring_released,
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        ring_in_valid,
   input  logic        ring_in_write,
   input  logic [7:0]  ring_in_addr,
   input  logic [15:0] ring_in_data,
+  output logic        ring_in_ready,
   output logic        ring_out_valid,
   output logic        ring_out_write,
   output logic [7:0]  ring_out_addr,
   output logic [15:0] ring_out_data,
+  input  logic        ring_out_ready,
   output logic [19:0] core_queue_limit,
   output logic        core_spec_wakeup
 );
 
   localparam logic [4:0]  DEFAULT_LIMIT = 5'(QUEUE_DEPTH);
   localparam logic [20:0] DEFAULTS = {1'b1, {4{DEFAULT_LIMIT}}};
+
+  // link handshake
+  // ready comes from the skid stage and the reset synchronizer only, because a ready that followed
+  // ring_in_valid or ring_out_ready would loop around the ring. The reset term drops it as soon as a
+  // ring reset is asserted, so no packet is taken into a node in reset. It is taken ahead of the test
+  // bypass, which would join test_mode and ring_rst_n to the port.
+  logic take;
+  logic out_free;
+  logic skid_valid;
+  logic skid_write;
+  logic [7:0]  skid_addr;
+  logic [15:0] skid_data;
+
+  assign ring_in_ready = ring_released && !skid_valid;
+  assign take = ring_in_valid && ring_in_ready;
+  assign out_free = !ring_out_valid || ring_out_ready;
 
   // register decode
   logic limit_address;
@@ -29,7 +48,7 @@ module isq_ring #(
   assign limit_address = ring_in_addr[7:2] == 6'b010000;
   assign spec_address = ring_in_addr == 8'h44;
   assign limit_legal = ring_in_data != 16'd0 && ring_in_data <= 16'(QUEUE_DEPTH);
-  assign register_write = ring_in_valid && ring_in_write && ((limit_address && limit_legal) || spec_address);
+  assign register_write = take && ring_in_write && ((limit_address && limit_legal) || spec_address);
 
   // ring registers
   logic [3:0][4:0] queue_limit;
@@ -39,7 +58,7 @@ module isq_ring #(
     if (!ring_reset_n) begin
       queue_limit <= {4{DEFAULT_LIMIT}};
       spec_wakeup <= 1'b1;
-    end else if (ring_in_valid && ring_in_write) begin
+    end else if (take && ring_in_write) begin
       if (limit_address && limit_legal)
         queue_limit[ring_in_addr[1:0]] <= ring_in_data[4:0];
       if (spec_address)
@@ -58,17 +77,45 @@ module isq_ring #(
       read_data = {15'd0, spec_wakeup};
   end
 
+  // output stage
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n || !ring_in_valid) begin
+    if (!ring_reset_n) begin
       ring_out_valid <= 1'b0;
       ring_out_write <= 1'b0;
       ring_out_addr <= 8'd0;
       ring_out_data <= 16'd0;
-    end else begin
+    end else if (out_free && skid_valid) begin
+      ring_out_valid <= 1'b1;
+      ring_out_write <= skid_write;
+      ring_out_addr <= skid_addr;
+      ring_out_data <= skid_data;
+    end else if (out_free && take) begin
       ring_out_valid <= 1'b1;
       ring_out_write <= ring_in_write;
       ring_out_addr <= ring_in_addr;
       ring_out_data <= read_data;
+    end else if (out_free) begin
+      ring_out_valid <= 1'b0;
+      ring_out_write <= 1'b0;
+      ring_out_addr <= 8'd0;
+      ring_out_data <= 16'd0;
+    end
+  end
+
+  // skid stage, filled only while the output stage is held
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      skid_valid <= 1'b0;
+      skid_write <= 1'b0;
+      skid_addr <= 8'd0;
+      skid_data <= 16'd0;
+    end else if (out_free) begin
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
+      skid_write <= ring_in_write;
+      skid_addr <= ring_in_addr;
+      skid_data <= read_data;
     end
   end
 

@@ -77,10 +77,12 @@ module scan_flush_tb;
     .ring_in_write     (1'b0),
     .ring_in_addr      ('0),
     .ring_in_data      ('0),
+    .ring_in_ready     (),
     .ring_out_valid    (),
     .ring_out_write    (),
     .ring_out_addr     (),
-    .ring_out_data     ()
+    .ring_out_data     (),
+    .ring_out_ready    (1'b1)
   );
 
   // shift clocks

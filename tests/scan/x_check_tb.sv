@@ -10,6 +10,8 @@ module x_check_tb;
   // outputs are judged from this many clock edges after a reset is asserted
   localparam int  RESET_ACT_EDGES = 2;
   localparam int  IDLE_CYCLES = 300;
+  // rename starts with the default limit of each queue, the queue depth of the design
+  localparam int  DEPTH = 17;
   localparam int  TRAFFIC_CYCLES = 400;
   localparam int  DRAIN_CYCLES = 200;
   localparam int  FIRST_LOAD_TAG = 128;
@@ -69,6 +71,7 @@ module x_check_tb;
   logic         ring_in_write = 1'b0;
   logic [7:0]   ring_in_addr = '0;
   logic [15:0]  ring_in_data = '0;
+  wire          ring_in_ready;
   wire          ring_out_valid;
   wire          ring_out_write;
   wire  [7:0]   ring_out_addr;
@@ -128,10 +131,12 @@ module x_check_tb;
     .ring_in_write     (ring_in_write),
     .ring_in_addr      (ring_in_addr),
     .ring_in_data      (ring_in_data),
+    .ring_in_ready     (ring_in_ready),
     .ring_out_valid    (ring_out_valid),
     .ring_out_write    (ring_out_write),
     .ring_out_addr     (ring_out_addr),
-    .ring_out_data     (ring_out_data)
+    .ring_out_data     (ring_out_data),
+    .ring_out_ready    (1'b1)
   );
 
   // clocks
@@ -227,6 +232,7 @@ module x_check_tb;
     if ($isunknown(ring_out_write)) report_unknown("ring_out_write", $sformatf("%h", ring_out_write));
     if ($isunknown(ring_out_addr))  report_unknown("ring_out_addr", $sformatf("%h", ring_out_addr));
     if ($isunknown(ring_out_data))  report_unknown("ring_out_data", $sformatf("%h", ring_out_data));
+    if ($isunknown(ring_in_ready))  report_unknown("ring_in_ready", $sformatf("%h", ring_in_ready));
   endtask
 
   // judged at the falling edges, half a period after the registers behind the outputs load
@@ -495,6 +501,9 @@ module x_check_tb;
     ring_in_write = write;
     ring_in_addr = address;
     ring_in_data = data;
+    // ready comes from registers, so its value half a period ahead of the edge holds at the edge
+    while (ring_in_ready !== 1'b1)
+      @(negedge ring_clk);
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_write = 1'b0;
@@ -532,6 +541,9 @@ module x_check_tb;
     flush_at = -1;
     full_flush_at = -1;
 
+    for (int k = 0; k < 4; k++)
+      credits[k] = DEPTH;
+
     repeat (POWER_UP_RING_EDGES) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -542,8 +554,10 @@ module x_check_tb;
     $display("idle: %0d cycles, credits %0d %0d %0d %0d", IDLE_CYCLES, credits[0], credits[1], credits[2],
              credits[3]);
 
-    // the credits of an idle queue after reset are its default limit, the queue depth
+    // an idle queue returns nothing after reset, so rename still holds the default limit
     depth = credits[1];
+    if (depth != DEPTH)
+      $fatal(1, "X CHECK FAIL: queue 1 holds %0d credits after reset, not %0d", depth, DEPTH);
     fork
       begin
         ring_packet(1'b1, 8'h41, 16'd6);
