@@ -35,6 +35,7 @@
       "+test=cancel",
       "+test=flush",
       "+test=drain",
+      "+test=stall",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",

@@ -46,6 +46,7 @@ package isq_model_pkg;
     int          cycle;
     logic [3:0]  alu_valid;
     logic [31:0] alu_tag;
+    int          alu_id [4];
     logic [1:0]  load_valid;
     logic [15:0] load_tag;
     logic        spec_on;
@@ -90,6 +91,10 @@ package isq_model_pkg;
     int outstanding [4];
     int removed_prev [4];
 
+    // broadcasts of removed micro-ops taken out of the dispatch history
+    int voided;
+    bit selftest_stale_broadcast;
+
     // flag free list bookkeeping by writer identity
     int arch [3];
     int live [$];
@@ -117,6 +122,8 @@ package isq_model_pkg;
       cycle = 0;
       phase = 0;
       copy_index = 0;
+      voided = 0;
+      selftest_stale_broadcast = 0;
       reset_state();
     endfunction
 
@@ -130,7 +137,8 @@ package isq_model_pkg;
         queue[k].delete();
         for (int s = 0; s < 3; s++) pipe[k][s] = -1;
         for (int d = 0; d < 4; d++) bslot[k][d] = '{valid: 0, id: -1, dst_valid: 0, dst: 0, flag_writer: 0};
-        outstanding[k] = 0;
+        // rename holds every credit of the default limit from reset on
+        outstanding[k] = depth;
         removed_prev[k] = 0;
         out_issue[k] = -1;
         out_credit[k] = 0;
@@ -297,6 +305,7 @@ package isq_model_pkg;
       ev.alu_valid = 0;
       ev.alu_tag = 0;
       for (int k = 0; k < PORTS; k++) begin
+        ev.alu_id[k] = bslot[k][0].id;
         if (bslot[k][0].valid && bslot[k][0].dst_valid) begin
           ev.alu_valid[k] = 1;
           ev.alu_tag[8*k +: 8] = bslot[k][0].dst;
@@ -312,7 +321,7 @@ package isq_model_pkg;
       if (in.fl_valid) begin
         for (int k = 0; k < PORTS; k++) begin
           entry_t kept [$];
-          foreach (queue[k][i]) begin
+          for (int i = 0; i < queue[k].size(); i++) begin
             if (in.fl_all || queue[k][i].id > in.fl_cut || queue[k][i].present >= cycle - 2) removed_now[k]++;
             else kept.push_back(queue[k][i]);
           end
@@ -338,8 +347,24 @@ package isq_model_pkg;
 
       // wakeup at the end of the cycle
       for (int k = 0; k < PORTS; k++)
-        foreach (queue[k][i]) queue[k][i] = wake(queue[k][i], ev, flag_ids);
+        for (int i = 0; i < queue[k].size(); i++) queue[k][i] = wake(queue[k][i], ev, flag_ids);
       foreach (flag_ids[i]) flag_pending.delete(flag_ids[i]);
+
+      // Rename may give the tag of a removed micro-op to a new producer at once, so the
+      // broadcasts of removed micro-ops leave the history that later groups see.
+      if (in.fl_valid && !selftest_stale_broadcast) begin
+        for (int k = 0; k < PORTS; k++)
+          if (ev.alu_valid[k] && (in.fl_all || ev.alu_id[k] > in.fl_cut)) begin
+            ev.alu_valid[k] = 0;
+            voided++;
+          end
+        foreach (history[h])
+          for (int k = 0; k < PORTS; k++)
+            if (history[h].alu_valid[k] && (in.fl_all || history[h].alu_id[k] > in.fl_cut)) begin
+              history[h].alu_valid[k] = 0;
+              if (history[h].cycle >= cycle - 1) voided++;
+            end
+      end
 
       // group accepted in this cycle
       w0 = 0;
@@ -480,7 +505,7 @@ package isq_model_pkg;
         for (int s = 0; s < 3; s++) h = mix(h, pipe[k][s]);
         for (int d = 0; d < 4; d++) h = mix(h, bslot[k][d].valid ? bslot[k][d].id : -1);
         h = mix(h, queue[k].size());
-        foreach (queue[k][i]) begin
+        for (int i = 0; i < queue[k].size(); i++) begin
           h = mix(h, queue[k][i].id);
           h = mix(h, {queue[k][i].firm, queue[k][i].spec, queue[k][i].pend, queue[k][i].flag_wait});
         end

@@ -5,11 +5,13 @@ module isq_tb;
 
   localparam real RING_PERIOD = 10.0;
   localparam real RING_PHASE = 3.37;
-  // power-up holds both resets across four ring clock edges, as the interface requires
-  localparam int  POWER_UP_CYCLES = 40;
+  // Power-up holds both resets across four ring clock edges, as the interface requires. The
+  // core stays in reset until the depth has been read from QUEUE_LIMIT0.
+  localparam int  POWER_UP_CYCLES = 64;
   localparam int  POWER_UP_RING_EDGES = 4;
   localparam int  NEVER = 1 << 30;
   localparam int  MAX_CANDIDATES = 400;
+  localparam int  REUSE_ROUNDS = 20;
 
   real  period_ns;
   logic clk;
@@ -69,10 +71,12 @@ module isq_tb;
   logic         ring_in_write;
   logic [7:0]   ring_in_addr;
   logic [15:0]  ring_in_data;
+  wire          ring_in_ready;
   wire          ring_out_valid;
   wire          ring_out_write;
   wire  [7:0]   ring_out_addr;
   wire  [15:0]  ring_out_data;
+  logic         ring_out_ready;
 
   isq dut (
     .clk              (clk),
@@ -128,10 +132,12 @@ module isq_tb;
     .ring_in_write    (ring_in_write),
     .ring_in_addr     (ring_in_addr),
     .ring_in_data     (ring_in_data),
+    .ring_in_ready    (ring_in_ready),
     .ring_out_valid   (ring_out_valid),
     .ring_out_write   (ring_out_write),
     .ring_out_addr    (ring_out_addr),
-    .ring_out_data    (ring_out_data)
+    .ring_out_data    (ring_out_data),
+    .ring_out_ready   (ring_out_ready)
   );
 
   // environment records
@@ -159,6 +165,8 @@ module isq_tb;
     bit          retired;
     logic [6:0]  flag_dst_seen;
     int          label;
+    int          built;
+    bit          accepted;
   } uop_t;
 
   typedef struct {
@@ -232,7 +240,18 @@ module isq_tb;
     bit  write;
     logic [7:0] addr;
     logic [15:0] data;
+    int  expect_data;
+    bit  after_reset;
   } plan_ring_t;
+
+  // a packet held by the ring node, as it will leave on ring_out
+  typedef struct {
+    logic        write;
+    logic [7:0]  addr;
+    logic [15:0] data;
+    bit          probe;
+    int          expect_data;
+  } ring_packet_t;
 
   typedef struct {
     int cycle;
@@ -280,6 +299,7 @@ module isq_tb;
   bit  fixed_latency;
   bit  dispatch_on;
   bit  loads_on;
+  int  p_hold;
   int  recent_window;
   int  recent_load_window;
 
@@ -291,6 +311,12 @@ module isq_tb;
   logic [8:0]  next_rob;
   logic [8:0]  last_retired_rob;
   int          rename_credits [4];
+  int          accepted_since_reset [4];
+  bit          rename_in_reset;
+  int          rename_delay;
+  int          startup_quiet_until;
+  int          first_ready_cycle;
+  int          first_accept_cycle;
   int          tag_owner [256];
   int          tag_ready_at [256];
   int          tag_cool [256];
@@ -317,6 +343,9 @@ module isq_tb;
   plan_load_t  plan_loads [$];
   plan_ring_t  plan_ring [$];
   plan_flush_t plan_flushes [$];
+  int          held [4];
+  bit          held_planned [4];
+  plan_uop_t   held_shape [4];
   port_t       prev_port [4];
   bit          reset_acted;
   bit          core_in_reset;
@@ -334,6 +363,16 @@ module isq_tb;
   logic        ring_pkt_write;
   logic [7:0]  ring_pkt_addr;
   logic [15:0] ring_pkt_data;
+  bit          ring_pkt_probe;
+  int          ring_pkt_expect;
+  bit          ring_pkt_after_reset;
+  ring_packet_t ring_fifo [$];
+  bit          ring_ready_expected;
+  int          p_ring_stall;
+  int          ring_stall_left;
+  int          ring_stall_edges;
+  int          ring_full_edges;
+  bit          ring_idle_reads;
   int          ring_reads;
   int          ring_reset_start;
   int          ring_reset_length;
@@ -370,12 +409,37 @@ module isq_tb;
   int  stat_tag_reuse;
   bit  flushed_before;
   int  absorbed_limit [4];
+  int  absorbed_copy [4];
   bit  absorbed [4];
   int  stall_ready;
   int  stall_credit;
   int  stall_rob;
+  int  stat_refreshed;
+  int  stat_pair_cancels;
+  int  stat_ring_after_reset;
+  int  stat_reuse_rounds;
+  int  stat_held;
+  int  stat_held_max;
 
-  // helpers
+  // script state
+  int          audits_passed;
+  int          warm_dep;
+  int          warm_end;
+  int          r5_label [$];
+  int          r5_tag_cycle [$];
+  int          pair_cancel_cycle [$];
+  int          pair_cancel_queue [$];
+  int          spec_off_at;
+  bit          spec_write_ring;
+  int          audit_start;
+  int          ring_stop_edge;
+  int          toggle_start;
+  int          toggle_end;
+  int          resets_done;
+  int          core_release_cycle_first;
+  int          core_reset_ring_edge;
+
+  // utilities
 
   function automatic int rnd(int n);
     return (n <= 1) ? 0 : int'($urandom % n);
@@ -446,6 +510,7 @@ module isq_tb;
     fixed_latency = 0;
     dispatch_on = 1;
     loads_on = 1;
+    p_hold = 40;
     recent_window = 16;
     recent_load_window = 8;
     case (name)
@@ -490,6 +555,21 @@ module isq_tb;
         p_load = 0;
         loads_on = 0;
         p_retire = 0;
+      end
+      "stall": begin
+        p_slot = 100;
+        p_dst = 40;
+        p_flag_full = 100;
+        p_flag_partial = 0;
+        p_flag_read = 20;
+        p_branch = 0;
+        p_dep_alu = 20;
+        p_dep_load = 0;
+        p_load = 0;
+        loads_on = 0;
+        p_cancel = 0;
+        p_retire = 0;
+        p_hold = 100;
       end
       "ring": begin
         p_slot = 80;
@@ -583,6 +663,32 @@ module isq_tb;
     holder[register] = writer;
   endfunction
 
+  // a flag register is held by one micro-op in flight or by the architectural map, never by two
+  function automatic void check_flag_registers();
+    int owner [int];
+    if (rst_n == 0 || depth == 0) return;
+    for (int g = 0; g < 3; g++)
+      if (reg_of.exists(arch_writer[g])) owner[reg_of[arch_writer[g]]] = arch_writer[g];
+    foreach (rob[i]) begin
+      int id;
+      int register;
+      id = rob[i].id;
+      if (rob[i].is_load || uops[id].issued < 0 || uops[id].flag_write == 0) continue;
+      register = uops[id].flag_dst_seen;
+      if (owner.exists(register) && owner[register] != id) begin
+        if (owner[register] < 0 || !uops.exists(owner[register]))
+          fail($sformatf("flag register %0d is held by rob_id %0h and by the map left by reset", register, uops[id].rob));
+        else
+          fail($sformatf("flag register %0d is held by rob_id %0h and by rob_id %0h at once", register, uops[id].rob,
+                         uops[owner[register]].rob));
+        return;
+      end
+      owner[register] = id;
+    end
+    if (free_by_environment() < 0)
+      fail($sformatf("%0d flag writers accepted beyond the free flag registers", -free_by_environment()));
+  endfunction
+
   function automatic void release_flag(int writer, int when);
     int register;
     if (!reg_of.exists(writer)) return;
@@ -623,7 +729,14 @@ module isq_tb;
       tag_cool[tag] = 0;
       tag_refs[tag] = 0;
     end
-    for (int k = 0; k < 4; k++) rename_credits[k] = 0;
+    for (int k = 0; k < 4; k++) begin
+      rename_credits[k] = depth;
+      accepted_since_reset[k] = 0;
+    end
+    held = '{-1, -1, -1, -1};
+    startup_quiet_until = NEVER;
+    first_ready_cycle = NEVER;
+    first_accept_cycle = NEVER;
     epoch_writer--;
     for (int g = 0; g < 3; g++) begin
       last_writer[g] = epoch_writer;
@@ -739,6 +852,8 @@ module isq_tb;
     u.opcode = $urandom;
     u.imm = {$urandom, $urandom};
     u.present = cycle;
+    u.built = cycle;
+    u.accepted = 0;
     u.issued = -1;
     u.removed = 0;
     u.retired = 0;
@@ -888,30 +1003,39 @@ module isq_tb;
     return 1;
   endfunction
 
-  function automatic void gen_dispatch();
-    int  ids [4];
-    bit  branch_done;
-    ids = '{-1, -1, -1, -1};
-    group_valid = 0;
-    group_accepted = 0;
+  // A group presented while disp_ready is 0 waits at the port with its micro-ops, and rename
+  // updates its ready bits in every cycle from the wakeups that it sees at the ports.
+  function automatic bit holding();
+    foreach (held[k]) if (held[k] >= 0) return 1;
+    return 0;
+  endfunction
+
+  function automatic void refresh_ready(int id);
+    for (int s = 0; s < 2; s++) begin
+      int producer;
+      bit ready;
+      if (uops[id].src_ready[s]) continue;
+      producer = uops[id].src_producer[s];
+      if (loads.exists(producer)) ready = cycle >= loads[producer].ready_at;
+      else ready = uops[producer].issued >= 0 && uops[producer].issued < cycle;
+      if (ready) begin
+        uops[id].src_ready[s] = 1;
+        uops[id].src_producer[s] = -1;
+        tag_refs[uops[id].src_tag[8*s +: 8]]--;
+        stat_refreshed++;
+      end
+    end
+  endfunction
+
+  function automatic void build_group(ref int ids [4]);
+    bit branch_done;
     branch_done = 0;
-    if (disp_ready !== 1'b1 || rst_n == 0) begin
-      if (cycle >= window_start && cycle < window_end) stall_ready++;
-      drive_group(ids);
-      return;
-    end
-    group_accepted = 1;
-    if (cycle >= window_start && cycle < window_end) begin
-      if (rob.size() >= 230 || !tags_available(12)) stall_rob++;
-      for (int k = 0; k < 4; k++) if (rename_credits[k] == 0) stall_credit++;
-    end
+    held_planned = '{0, 0, 0, 0};
     if (rob.size() < 230 && tags_available(12)) begin
       bit        want [4];
-      bit        planned [4];
       plan_uop_t shape [4];
       int        plan_index [4];
       want = '{0, 0, 0, 0};
-      planned = '{0, 0, 0, 0};
       plan_index = '{-1, -1, -1, -1};
       for (int k = 0; k < 4; k++) begin
         if (rename_credits[k] == 0) continue;
@@ -925,8 +1049,9 @@ module isq_tb;
       for (int k = 0; k < 4; k++) begin
         if (plan_index[k] >= 0) begin
           want[k] = 1;
-          planned[k] = 1;
+          held_planned[k] = 1;
           shape[k] = plan[plan_index[k]];
+          held_shape[k] = shape[k];
         end else if (dispatch_on && !draining && rename_credits[k] > 0 && (first_after_reset || chance(p_slot))) want[k] = 1;
       end
       begin
@@ -937,18 +1062,53 @@ module isq_tb;
       end
       for (int k = 0; k < 4; k++) begin
         if (!want[k]) continue;
-        if (loads_on && !draining && !planned[k] && chance(p_load / 4)) void'(new_load(-1));
-        ids[k] = make_uop(k, planned[k], shape[k], !branch_done);
+        if (loads_on && !draining && !held_planned[k] && chance(p_load / 4)) void'(new_load(-1));
+        ids[k] = make_uop(k, held_planned[k], shape[k], !branch_done);
         if (uops[ids[k]].ckpt_take) branch_done = 1;
         rename_credits[k]--;
-        group_valid[k] = 1;
       end
       first_after_reset = 0;
+    end
+  endfunction
+
+  function automatic void gen_dispatch();
+    int ids [4];
+    ids = '{-1, -1, -1, -1};
+    group_valid = 0;
+    group_accepted = 0;
+    if (rst_n == 0 || rename_in_reset) begin
+      held = ids;
+      drive_group(ids);
+      return;
+    end
+    if (disp_ready === 1'b1 && first_ready_cycle == NEVER) first_ready_cycle = cycle;
+    if (holding()) begin
+      ids = held;
+      for (int k = 0; k < 4; k++) if (ids[k] >= 0) refresh_ready(ids[k]);
+    end else if (disp_ready === 1'b1 || chance(p_hold)) begin
+      build_group(ids);
+      if (disp_ready !== 1'b1 && (ids[0] >= 0 || ids[1] >= 0 || ids[2] >= 0 || ids[3] >= 0)) stat_held++;
+    end
+    if (disp_ready !== 1'b1) begin
+      if (cycle >= window_start && cycle < window_end) stall_ready++;
+      held = ids;
+      drive_group(ids);
+      return;
+    end
+    held = '{-1, -1, -1, -1};
+    group_accepted = 1;
+    if (cycle >= window_start && cycle < window_end) begin
+      if (rob.size() >= 230 || !tags_available(12)) stall_rob++;
+      for (int k = 0; k < 4; k++) if (rename_credits[k] == 0) stall_credit++;
     end
     for (int k = 0; k < 4; k++) begin
       if (ids[k] >= 0) begin
         uop_t u;
+        if (cycle - uops[ids[k]].built > stat_held_max) stat_held_max = cycle - uops[ids[k]].built;
+        uops[ids[k]].present = cycle;
+        uops[ids[k]].accepted = 1;
         u = uops[ids[k]];
+        group_valid[k] = 1;
         group_desc[k].id = u.id;
         group_desc[k].latency = u.latency;
         group_desc[k].dst_valid = u.dst_valid;
@@ -959,8 +1119,13 @@ module isq_tb;
         group_desc[k].flag_used = flag_used(u.flag_read, u.flag_write);
         for (int g = 0; g < 3; g++) group_desc[k].flag_source[g] = u.flag_source[g];
         stat_accepted++;
+        accepted_since_reset[k]++;
         if (cycle >= window_start && cycle < window_end) window_accepted++;
         if (audit_state == 1 && u.flag_write != 0) audit_count++;
+        if (startup_quiet_until == NEVER) begin
+          startup_quiet_until = cycle + 1;
+          first_accept_cycle = cycle;
+        end
         dispatched_since_reset = 1;
       end
     end
@@ -1108,13 +1273,16 @@ module isq_tb;
     cur_fl_cut = branches[rnd(branches.size())];
   endfunction
 
+  // retire_to_free, when above 0, retires until that many flag registers are free, and then none
+  int retire_to_free;
+
   function automatic void gen_retire();
     cur_rt_valid = 0;
     cur_rt_write = $urandom;
     cur_rt_tag = $urandom;
     cur_rt_count = 0;
     if (core_in_reset || !dispatched_since_reset) return;
-    if (!chance(p_retire)) return;
+    if (retire_to_free == 0 && !chance(p_retire)) return;
     while (rob.size() > 0 && cur_rt_count < 4) begin
       rob_entry_t head;
       head = rob[0];
@@ -1127,6 +1295,10 @@ module isq_tb;
       if (uops[head.id].issued < 0 || cycle < uops[head.id].issued + uops[head.id].latency + retire_lag) break;
       void'(rob.pop_front());
       retire_uop(head.id);
+      if (retire_to_free > 0 && free_by_environment() >= retire_to_free) begin
+        retire_to_free = 0;
+        break;
+      end
     end
   endfunction
 
@@ -1178,6 +1350,7 @@ module isq_tb;
         if (uops[id].ckpt_take) ckpt_free.push_back(uops[id].ckpt_id);
         if (uops[id].flag_write != 0) release_flag(id, cycle + 1);
         if (uops[id].issued < 0) begin
+          if (!uops[id].accepted) rename_credits[uops[id].queue]++;
           uops[id].removed = 1;
           for (int s = 0; s < 2; s++)
             if (!uops[id].src_ready[s]) tag_refs[uops[id].src_tag[8*s +: 8]]--;
@@ -1189,6 +1362,12 @@ module isq_tb;
       end
     end
     rob = kept;
+
+    // a group still waiting at the port is younger than the flush, and its planned micro-ops
+    // are offered again
+    for (int k = 0; k < 4; k++)
+      if (held[k] >= 0 && held_planned[k]) plan.push_front(held_shape[k]);
+    held = '{-1, -1, -1, -1};
     if (!cur_fl_all) next_rob = uops[cur_fl_cut].rob + 1;
     for (int g = 0; g < 3; g++) begin
       last_writer[g] = arch_writer[g];
@@ -1439,6 +1618,12 @@ module isq_tb;
       if (next[i].error != "") fail({"model: ", next[i].error});
     end
     for (int k = 0; k < 4; k++) if (next[0].cancelled[k]) stat_cancels++;
+    foreach (pair_cancel_cycle[i])
+      if (pair_cancel_cycle[i] == cycle) begin
+        if (!next[0].cancelled[pair_cancel_queue[i]])
+          fail($sformatf("queue %0d: the micro-op with sources on both load ports was not selected and cancelled in this cycle", pair_cancel_queue[i]));
+        stat_pair_cancels++;
+      end
     if (in.fl_valid) begin
       if (in.accept && in.valid != 0) stat_flush_dispatch++;
       if (in.rt_count > 0) stat_flush_retire++;
@@ -1458,10 +1643,12 @@ module isq_tb;
       next = merged;
     end
     if (next.size() > MAX_CANDIDATES) fail("ring crossing candidates exceed the model's limit");
+    // a new copy may bring back the same limit after another one, so each copy starts afresh
     if (next.size() == 1 && next[0].active())
       for (int k = 0; k < 4; k++) begin
-        if (next[0].limit[k] != absorbed_limit[k]) begin
+        if (next[0].limit[k] != absorbed_limit[k] || next[0].copy_index != absorbed_copy[k]) begin
           absorbed_limit[k] = next[0].limit[k];
+          absorbed_copy[k] = next[0].copy_index;
           absorbed[k] = 0;
         end
         if (next[0].outstanding[k] <= next[0].limit[k]) absorbed[k] = 1;
@@ -1478,8 +1665,17 @@ module isq_tb;
     if (finished) return;
     cycle++;
 
-    // the default limit, read from the first credit return after reset
-    if (cycle == core_release_cycle + 2 && depth == 0) learn_depth();
+    // Rename leaves reset rename_delay cycles after the block and starts with the default
+    // credits, so a credit returned before then would be lost.
+    rename_in_reset = rst_n == 0 || cycle < core_release_cycle + rename_delay;
+    if (reset_acted)
+      for (int k = 0; k < 4; k++)
+        if (crd_count[5*k +: 5] !== 5'd0) begin
+          if (rename_in_reset)
+            fail($sformatf("crd_count[%0d] returns %0d credits while rename is still in reset, so they are lost", k, crd_count[5*k +: 5]));
+          else if (cycle <= startup_quiet_until)
+            fail($sformatf("crd_count[%0d] returns %0d credits at start-up, before any micro-op can leave", k, crd_count[5*k +: 5]));
+        end
 
     // outputs of this cycle
     if (reset_acted) begin
@@ -1489,11 +1685,13 @@ module isq_tb;
       observe_issue();
       if (finished) return;
     end
-    for (int k = 0; k < 4; k++) begin
-      rename_credits[k] += crd_count[5*k +: 5];
-      if (depth > 0 && rename_credits[k] > depth)
-        fail($sformatf("rename holds %0d credits of queue %0d, more than depth %0d", rename_credits[k], k, depth));
-    end
+    if (!rename_in_reset)
+      for (int k = 0; k < 4; k++) begin
+        rename_credits[k] += crd_count[5*k +: 5];
+        if (rename_credits[k] > depth)
+          fail($sformatf("rename holds %0d credits of queue %0d, more than depth %0d", rename_credits[k], k, depth));
+      end
+    check_flag_registers();
 
     script_core();
     sequence_core_reset();
@@ -1553,19 +1751,20 @@ module isq_tb;
     if (audit_state == 1 && cycle == audit_start + 80) end_of_audit();
   endfunction
 
-  function automatic void learn_depth();
-    depth = crd_count[4:0];
-    if (depth < 12 || depth > 20) fail($sformatf("crd_count after reset returns %0d, not a depth from 12 to 20", depth));
+  // the default limit is the depth, read from QUEUE_LIMIT0 while the core is still in reset
+  function automatic void learn_depth(int value);
+    depth = value;
+    if (depth < 12 || depth > 20) fail($sformatf("QUEUE_LIMIT0 after reset reads %0d, not a depth from 12 to 20", depth));
     for (int k = 0; k < 4; k++) begin
       ring_regs[k] = depth;
       foreach (ring_hist[j]) ring_hist[j].limit[k] = depth;
+      rename_credits[k] = depth;
     end
     foreach (cands[i]) begin
       cands[i].depth = depth;
       for (int k = 0; k < 4; k++) begin
         cands[i].limit[k] = depth;
         cands[i].outstanding[k] = depth;
-        cands[i].out_credit[k] = depth;
       end
     end
   endfunction
@@ -1576,9 +1775,10 @@ module isq_tb;
         rst_n = 0;
         core_reset_env();
       end
-    end else if (rst_n == 0 && cycle >= POWER_UP_CYCLES) begin
+    end else if (rst_n == 0 && cycle >= POWER_UP_CYCLES && depth > 0) begin
       rst_n = 1;
       core_release_cycle = cycle + 1;
+      if (core_release_cycle_first == NEVER) core_release_cycle_first = core_release_cycle;
       core_release_time = $realtime + period_ns / 2.0;
       core_refresh();
     end
@@ -1645,11 +1845,9 @@ module isq_tb;
     if (arch_writer[1] != arch_writer[0]) n--;
     if (arch_writer[2] != arch_writer[0] && arch_writer[2] != arch_writer[1]) n--;
     foreach (rob[i])
-      if (!rob[i].is_load && uops[rob[i].id].flag_write != 0) n--;
+      if (!rob[i].is_load && uops[rob[i].id].flag_write != 0 && uops[rob[i].id].accepted) n--;
     return n;
   endfunction
-
-  int audits_passed;
 
   function automatic bit unissued_work();
     foreach (rob[i])
@@ -1682,52 +1880,82 @@ module isq_tb;
   endfunction
 
   function automatic void ring_cycle();
-    logic        exp_valid;
-    logic        exp_write;
-    logic [7:0]  exp_addr;
-    logic [15:0] exp_data;
-    real         edge_time;
+    ring_packet_t head;
+    ring_packet_t empty;
+    bit           taken;
+    real          edge_time;
     if (finished) return;
     ring_edge++;
     edge_time = $realtime - RING_PERIOD / 2.0;
 
-    // the edge just passed sampled ring_rst_n and the packet driven before it
-    if (ring_rst_n == 0) ring_phase = 0;
-    else ring_phase++;
+    // the edge just passed sampled ring_rst_n, the packet, and ring_out_ready driven before it
+    if (ring_rst_n == 0) begin
+      ring_phase = 0;
+      ring_fifo.delete();
+    end else ring_phase++;
     if (ring_phase == 1) ring_push("ring reset", edge_time, 1.0e9);
     if (ring_phase == 3)
       foreach (ring_hist[j])
         if (ring_hist[j].deadline > 1.0e8 && ring_hist[j].deadline < 1.0e17) ring_hist[j].deadline = edge_time + 8.0 * RING_PERIOD;
-    exp_valid = 0;
-    exp_write = 0;
-    exp_addr = 0;
-    exp_data = 0;
-    if (ring_phase >= 3 && ring_pkt_valid) begin
-      exp_valid = 1;
-      exp_write = ring_pkt_write;
-      exp_addr = ring_pkt_addr;
-      exp_data = ring_pkt_data;
-      if (ring_pkt_addr >= 8'h40 && ring_pkt_addr <= 8'h44) begin
-        if (!ring_pkt_write) begin
-          exp_data = ring_read(ring_pkt_addr);
-          ring_reads++;
-        end else begin
-          int index;
-          int value;
-          index = ring_pkt_addr - 8'h40;
-          value = (index == 4) ? ring_pkt_data[0] : ring_pkt_data;
-          if (index < 4 && (value == 0 || value > depth)) value = ring_regs[index];
-          if (value != ring_regs[index]) begin
-            ring_regs[index] = value;
-            ring_push($sformatf("write %0h=%0h", ring_pkt_addr, value), edge_time, edge_time + 8.0 * RING_PERIOD);
+
+    // node: the packet on ring_out leaves, then the one on ring_in is taken
+    taken = 0;
+    if (ring_phase >= 1) begin
+      if (ring_fifo.size() > 0 && ring_out_ready) void'(ring_fifo.pop_front());
+      if (ring_ready_expected && ring_pkt_valid) begin
+        ring_packet_t out;
+        taken = 1;
+        if (ring_pkt_after_reset && ring_phase != 3)
+          fail($sformatf("ring packet presented around a ring reset was taken at edge %0d after the release, not at edge 3", ring_phase));
+        if (ring_pkt_after_reset) stat_ring_after_reset++;
+        out.write = ring_pkt_write;
+        out.addr = ring_pkt_addr;
+        out.data = ring_pkt_data;
+        out.probe = ring_pkt_probe;
+        out.expect_data = ring_pkt_expect;
+        if (ring_pkt_addr >= 8'h40 && ring_pkt_addr <= 8'h44) begin
+          if (!ring_pkt_write) begin
+            out.data = ring_read(ring_pkt_addr);
+            ring_reads++;
+          end else begin
+            int index;
+            int value;
+            index = ring_pkt_addr - 8'h40;
+            value = (index == 4) ? ring_pkt_data[0] : ring_pkt_data;
+            if (index < 4 && (value == 0 || value > depth)) value = ring_regs[index];
+            if (value != ring_regs[index]) begin
+              ring_regs[index] = value;
+              ring_push($sformatf("write %0h=%0h", ring_pkt_addr, value), edge_time, edge_time + 8.0 * RING_PERIOD);
+            end
           end
         end
+        ring_fifo.push_back(out);
       end
     end
+    if (depth == 0 && ring_edge > 40) fail("QUEUE_LIMIT0 was not read back within 40 ring cycles of power-up");
+    if (ring_fifo.size() > 2) fail("ring node model holds more than two packets");
+    if (ring_fifo.size() == 2) ring_full_edges++;
+    ring_ready_expected = ring_phase >= 2 && ring_fifo.size() < 2;
+
+    // outputs after the edge
+    empty = '{write: 0, addr: 0, data: 0, probe: 0, expect_data: -1};
+    head = (ring_fifo.size() > 0) ? ring_fifo[0] : empty;
+    if (ring_fifo.size() > 0 && head.probe && depth == 0 && ring_out_valid === 1'b1) begin
+      learn_depth(int'(ring_out_data));
+      ring_fifo[0].data = ring_out_data;
+      ring_fifo[0].probe = 0;
+      head = ring_fifo[0];
+    end
     if (ring_edge > 1 && reset_acted) begin
-      if (ring_out_valid !== exp_valid || ring_out_write !== exp_write || ring_out_addr !== exp_addr || ring_out_data !== exp_data)
-        fail($sformatf("ring_out after ring edge %0d expected %0d/%0d/%h/%h actual %0d/%0d/%h/%h", ring_edge,
-                       exp_valid, exp_write, exp_addr, exp_data, ring_out_valid, ring_out_write, ring_out_addr, ring_out_data));
+      if (ring_out_valid !== (ring_fifo.size() > 0) || ring_out_write !== head.write || ring_out_addr !== head.addr || ring_out_data !== head.data)
+        fail($sformatf("ring_out after ring edge %0d expected %0d/%0d/%h/%h actual %0d/%0d/%h/%h (node holds %0d)", ring_edge,
+                       ring_fifo.size() > 0, head.write, head.addr, head.data, ring_out_valid, ring_out_write, ring_out_addr, ring_out_data,
+                       ring_fifo.size()));
+      if (ring_in_ready !== ring_ready_expected)
+        fail($sformatf("ring_in_ready after ring edge %0d expected %0d actual %0d (node holds %0d, %0d edges after the ring reset)",
+                       ring_edge, ring_ready_expected, ring_in_ready, ring_fifo.size(), ring_phase));
+      if (ring_fifo.size() > 0 && head.expect_data >= 0 && ring_out_data !== 16'(head.expect_data))
+        fail($sformatf("ring read of %h returned %h, expected %h", head.addr, ring_out_data, 16'(head.expect_data)));
     end
 
     script_ring();
@@ -1737,47 +1965,60 @@ module isq_tb;
       ring_regs[4] = 1;
     end
 
-    // next packet
+    // next packet, or the same one until the node takes it
     // Idle fields often hold a write of a new legal value to an owned register, which must
     // change nothing, and idle cycles carry reads of the owned registers.
-    ring_pkt_valid = 0;
-    ring_pkt_write = $urandom;
-    ring_pkt_addr = $urandom;
-    ring_pkt_data = $urandom;
-    if (chance(50)) begin
-      int index;
-      index = rnd(5);
-      ring_pkt_write = 1;
-      ring_pkt_addr = 8'h40 + 8'(index);
-      if (index == 4) ring_pkt_data[0] = !ring_regs[4][0];
-      else ring_pkt_data = 16'(1 + (ring_regs[index] + rnd(depth > 1 ? depth - 1 : 1)) % (depth == 0 ? 16 : depth));
-    end
-    foreach (plan_ring[i]) begin
-      if (plan_ring[i].cycle > ring_edge) continue;
-      ring_pkt_valid = 1;
-      ring_pkt_write = plan_ring[i].write;
-      ring_pkt_addr = plan_ring[i].addr;
-      ring_pkt_data = plan_ring[i].data;
-      plan_ring.delete(i);
-      break;
-    end
-    if (!ring_pkt_valid && ring_edge % 4 == 0) begin
-      ring_pkt_valid = 1;
-      ring_pkt_write = 0;
-      ring_pkt_addr = 8'h40 + 8'(rnd(5));
+    if (taken || !ring_pkt_valid) begin
+      ring_pkt_valid = 0;
+      ring_pkt_probe = 0;
+      ring_pkt_expect = -1;
+      ring_pkt_after_reset = 0;
+      ring_pkt_write = $urandom;
+      ring_pkt_addr = $urandom;
+      ring_pkt_data = $urandom;
+      if (chance(50)) begin
+        int index;
+        index = rnd(5);
+        ring_pkt_write = 1;
+        ring_pkt_addr = 8'h40 + 8'(index);
+        if (index == 4) ring_pkt_data[0] = !ring_regs[4][0];
+        else ring_pkt_data = 16'(1 + (ring_regs[index] + rnd(depth > 1 ? depth - 1 : 1)) % (depth == 0 ? 16 : depth));
+      end
+      foreach (plan_ring[i]) begin
+        if (plan_ring[i].cycle > ring_edge) continue;
+        ring_pkt_valid = 1;
+        ring_pkt_write = plan_ring[i].write;
+        ring_pkt_addr = plan_ring[i].addr;
+        ring_pkt_data = plan_ring[i].data;
+        ring_pkt_expect = plan_ring[i].expect_data;
+        ring_pkt_after_reset = plan_ring[i].after_reset;
+        plan_ring.delete(i);
+        break;
+      end
+      if (!ring_pkt_valid && ring_edge % 4 == 0 && depth > 0 && ring_idle_reads) begin
+        ring_pkt_valid = 1;
+        ring_pkt_write = 0;
+        ring_pkt_addr = 8'h40 + 8'(rnd(5));
+      end
     end
     ring_in_valid = ring_pkt_valid;
     ring_in_write = ring_pkt_write;
     ring_in_addr = ring_pkt_addr;
     ring_in_data = ring_pkt_data;
+
+    // back-pressure from the next node, in single edges and in bursts
+    if (ring_stall_left > 0) ring_stall_left--;
+    else if (chance(p_ring_stall / 4)) ring_stall_left = range(2, 6);
+    ring_out_ready = !(ring_stall_left > 0 || chance(p_ring_stall));
+    if (!ring_out_ready) ring_stall_edges++;
   endfunction
 
   function automatic void ring_write(int at, logic [7:0] addr, logic [15:0] data);
-    plan_ring.push_back('{cycle: at, write: 1, addr: addr, data: data});
+    plan_ring.push_back('{cycle: at, write: 1, addr: addr, data: data, expect_data: -1, after_reset: 0});
   endfunction
 
   function automatic void ring_read_at(int at, logic [7:0] addr);
-    plan_ring.push_back('{cycle: at, write: 0, addr: addr, data: 16'($urandom)});
+    plan_ring.push_back('{cycle: at, write: 0, addr: addr, data: 16'($urandom), expect_data: -1, after_reset: 0});
   endfunction
 
   // test scripts
@@ -1815,6 +2056,7 @@ module isq_tb;
       "cancel": script_cancel();
       "flush": script_flush();
       "drain": script_drain();
+      "stall": script_stall();
       "ring", "reset_ring": ;
       "reset_core": script_reset_core();
       default: script_random();
@@ -1848,9 +2090,6 @@ module isq_tb;
       void'($value$plusargs("p_flag_read=%d", p_flag_read));
     end
   endfunction
-
-  int warm_dep;
-  int warm_end;
 
   // latency of isolated micro-ops, then single-cycle producer and dependant pairs
   function automatic void script_latency();
@@ -1933,9 +2172,6 @@ module isq_tb;
     stop_cycle = at + 40;
   endfunction
 
-  int r5_label [$];
-  int r5_tag_cycle [$];
-
   // consumers of every latency selected on a speculative tag that is cancelled
   function automatic void script_cancel();
     int at;
@@ -1975,6 +2211,34 @@ module isq_tb;
           at += 22;
         end
       end
+
+      // M reads its first source from load port 0 and its second from port 1, both tags in T,
+      // and only one port is cancelled in T+1. With SPEC_WAKEUP on, M is selected in T+1.
+      for (int l = 1; l <= 4; l++) begin
+        for (int port = 0; port < 2; port++) begin
+          int first;
+          int second;
+          int m;
+          int q;
+          first = LOAD_LABEL + next_label;
+          second = first + 1;
+          m = next_label + 2;
+          q = (l + port) % 4;
+          next_label += 6;
+          plan_uop(at, q, m, l, 1, 3'b000, 3'b111, first, second);
+          plan_uop(at + 1, (q + 1) % 4, m + 1, 1, 1, 3'b000, 3'b000, m, -2);
+          plan_uop(at + 1, (q + 2) % 4, m + 2, range(1, 4), 1, 3'b111, 3'b000, -2, -2);
+          plan_load(at + 4, first, 0, port == 0);
+          plan_load(at + 4, second, 1, port == 1);
+          plan_load(at + 9, port == 0 ? first : second, port, 0);
+          if (pass == 0) begin
+            pair_cancel_cycle.push_back(at + 5);
+            pair_cancel_queue.push_back(q);
+          end
+          at += 20;
+        end
+      end
+
       if (pass == 0) begin
         spec_off_at = at;
         at += 100;
@@ -1982,9 +2246,6 @@ module isq_tb;
     end
     stop_cycle = at + 60;
   endfunction
-
-  int spec_off_at;
-  bit spec_write_ring;
 
   // Each entry of each queue in turn takes a consumer, with the entries below it held by
   // micro-ops that wait for a load. The consumers meet the cancel patterns with a source marked
@@ -2079,13 +2340,19 @@ module isq_tb;
     int at;
     int target;
     int removed [6];
-    if (cycle < core_release_cycle + 6 || sweep_index > 64) return;
+    if (cycle < core_release_cycle + 6 || sweep_index > 64 + REUSE_ROUNDS) return;
     if (cycle == core_release_cycle + 6 && sweep_index == 0) begin
       set_profile("quiet");
       sweep_next = cycle;
     end
     if (cycle < sweep_next || rob.size() > 0 || plan.size() > 0 || plan_flushes.size() > 0) return;
-    if (sweep_index == 64) begin
+    if (sweep_index >= 64 && sweep_index < 64 + REUSE_ROUNDS) begin
+      plan_reuse(sweep_index - 64);
+      sweep_index++;
+      return;
+    end
+    if (sweep_index == 64 + REUSE_ROUNDS) begin
+      check_reuse();
       set_profile("flush");
       stop_cycle = cycle + 2500;
       sweep_index++;
@@ -2149,6 +2416,141 @@ module isq_tb;
     sweep_next = at + 14;
   endfunction
 
+  // A micro-op X younger than branch B is selected in F, F-1 or F-2 and broadcasts its integer
+  // tag and flag register in F-1 or F, and the flush in F removes it. The first group after the
+  // flush gives both to Y in slot 0, which Z in slot 1 and W in slot 2 must wait for.
+  int reuse_base;
+  int reuse_flush;
+  int reuse_voided;
+
+  function automatic void plan_reuse(int round);
+    int offset [5];
+    int latency [5];
+    int variant;
+    int at;
+    offset = '{0, 1, 1, 2, 2};
+    latency = '{1, 1, 2, 2, 3};
+    if (round > 0) check_reuse();
+    variant = round % 5;
+    at = cycle;
+    reuse_base = next_label;
+    reuse_flush = at + 6;
+    reuse_voided = cands[0].voided;
+    next_label += 8;
+    plan_uop(at, 3, reuse_base, 1, 0, 3'b001, 3'b000, -2, -2);
+    plan[plan.size() - 1].ckpt_take = 1;
+    plan_uop(at + 3 - offset[variant], round % 4, reuse_base + 1, latency[variant], 1, 3'b000, 3'b111, -2, -2);
+    plan_flushes.push_back('{cycle: reuse_flush, label: reuse_base});
+    plan_uop(reuse_flush + 1, 0, reuse_base + 2, 1 + (round / 5) % 4, 1, 3'b000, 3'b111, -2, -2);
+    plan[plan.size() - 1].dst_like = reuse_base + 1;
+    plan_uop(reuse_flush + 1, 1, reuse_base + 3, range(1, 4), 1, 3'b000, 3'b000, reuse_base + 2, -2);
+    plan_uop(reuse_flush + 1, 2, reuse_base + 4, range(1, 4), 1, 3'b111, 3'b000, -2, -2);
+  endfunction
+
+  // the round did what it is for
+  function automatic void check_reuse();
+    int x;
+    int y;
+    x = label_id[reuse_base + 1];
+    y = label_id[reuse_base + 2];
+    if (cands[0].voided == reuse_voided)
+      fail($sformatf("reuse round at flush cycle %0d: the removed rob_id %0h broadcast neither in the flush cycle nor in the one before",
+                     reuse_flush, uops[x].rob));
+    else if (!uops[x].removed || uops[y].dst != uops[x].dst || uops[y].present != reuse_flush + 2)
+      fail($sformatf("reuse round at flush cycle %0d: rob_id %0h (tag %0h) did not take tag %0h of the removed rob_id %0h in the first group after the flush",
+                     reuse_flush, uops[y].rob, uops[y].dst, uops[x].dst, uops[x].rob));
+    stat_reuse_rounds++;
+  endfunction
+
+  // Flag writers fill the free list with retirement held back, and a group waits at the port
+  // through a long stall. The producers of its sources wake it early in the stall, so only
+  // rename's update of the ready bits lets it issue. Retirement then frees exactly a few
+  // registers, and back-to-back groups of flag writers must stop before the free list runs out.
+  localparam int STALL_ROUNDS = 8;
+  int stall_round;
+  int stall_state;
+  int stall_start;
+  int stall_producer;
+  int stall_consumer;
+  int stall_accept;
+
+  function automatic void script_stall();
+    int targets [STALL_ROUNDS];
+    targets = '{8, 7, 6, 5, 4, 8, 6, 4};
+    if (cycle < core_release_cycle + 6 || stall_round >= STALL_ROUNDS) return;
+    case (stall_state)
+      0: begin
+        set_profile("stall");
+        if (stall_round % 2 == 1) begin
+          p_flag_full = 60;
+          p_flag_partial = 40;
+        end
+        if (stall_round % 4 == 3) p_slot = 60;
+        stop_cycle = NEVER;
+        stall_state = 1;
+      end
+      // the producer goes into one of the last groups before the stall
+      1: if (free_by_environment() <= 16) begin
+        plan_uop(cycle, stall_round % 4, next_label, 1 + (stall_round / 2) % 4, 1, 3'b000, 3'b111, -2, -2);
+        stall_state = 2;
+      end
+      2: if (disp_ready === 1'b0 && !holding() && label_id.exists(next_label)) begin
+        int load;
+        int queue;
+        stall_producer = label_id[next_label];
+        load = LOAD_LABEL + next_label + 1;
+        stall_consumer = next_label + 2;
+        queue = stall_round % 4;
+        for (int k = 0; k < 4 && rename_credits[queue] == 0; k++) queue = (queue + 1) % 4;
+        plan_uop(cycle, queue, stall_consumer, 1 + stall_round % 4, 1, 3'b000, 3'b111, next_label, load);
+        plan_load(cycle + 2, load, stall_round & 1, stall_round % 3 == 1);
+        if (stall_round % 3 == 1) plan_load(cycle + 7, load, (stall_round + 1) & 1, 0);
+        next_label += 4;
+        stall_start = cycle;
+        stall_state = 3;
+      end
+      3: begin
+        if (cycle == stall_start + 22 + 2 * (stall_round % 5)) retire_to_free = targets[stall_round];
+        if (uops[label_id[stall_consumer]].accepted) begin
+          uop_t z;
+          z = uops[label_id[stall_consumer]];
+          if (z.built != stall_start)
+            fail($sformatf("stall round %0d: rob_id %0h was not waiting at the port from the start of the stall in cycle %0d", stall_round, z.rob, stall_start));
+          else if (cycle - stall_start < 20)
+            fail($sformatf("stall round %0d: disp_ready was low for only %0d cycles", stall_round, cycle - stall_start));
+          else if (uops[stall_producer].issued < 0 || uops[stall_producer].issued > cycle - 4)
+            fail($sformatf("stall round %0d: producer rob_id %0h did not broadcast early in the stall from cycle %0d (issued in %0d)",
+                           stall_round, uops[stall_producer].rob, stall_start, uops[stall_producer].issued));
+          else if (z.src_ready != 2'b11)
+            fail($sformatf("stall round %0d: rob_id %0h accepted after %0d cycles at the port with ready bits %b, although both producers had woken it",
+                           stall_round, z.rob, cycle - stall_start, z.src_ready));
+          stall_accept = cycle;
+          stall_state = 4;
+        end
+      end
+      4: if (cycle == stall_accept + 40) begin
+        int free;
+        free = free_by_environment();
+        if (uops[label_id[stall_consumer]].issued < 0)
+          fail($sformatf("stall round %0d: rob_id %0h, accepted in cycle %0d after a stall, has not issued", stall_round,
+                         uops[label_id[stall_consumer]].rob, stall_accept));
+        else if (free < 0 || free > 3 || disp_ready !== 1'b0 || retire_to_free != 0)
+          fail($sformatf("stall round %0d: retirement stopped with %0d flag registers free, and after back-to-back groups %0d are left and disp_ready is %0d",
+                         stall_round, targets[stall_round], free, disp_ready));
+        audits_passed++;
+        p_retire = 100;
+        dispatch_on = 0;
+        stall_state = 5;
+      end
+      5: if (rob.size() == 0 && !holding()) begin
+        stall_round++;
+        stall_state = 0;
+        if (stall_round == STALL_ROUNDS) stop_cycle = cycle + 10;
+      end
+      default: ;
+    endcase
+  endfunction
+
   // full-width flag writers with retirement stalled, then retirement
   function automatic void script_drain();
     int t;
@@ -2184,8 +2586,6 @@ module isq_tb;
       default: ;
     endcase
   endfunction
-
-  int audit_start;
 
   // limits lowered and raised mid-traffic, SPEC_WAKEUP toggled under load tags and cancels
   function automatic void script_ring_side();
@@ -2247,10 +2647,6 @@ module isq_tb;
     if (n == ring_stop_edge && ring_stop_edge > 0) stop_cycle = cycle + 40;
   endfunction
 
-  int ring_stop_edge;
-  int toggle_start;
-  int toggle_end;
-
   // core reset alone in mid-traffic, with the ring running and its registers changed
   // Resets longer than a transfer let the ring node see the core's request for a fresh copy,
   // which must then bring back the lowered limits and SPEC_WAKEUP off. The last reset finds
@@ -2274,11 +2670,62 @@ module isq_tb;
       ring_write(ring_edge + 2, 8'h44, 16'h0001);
       ring_write(ring_edge + 3, 8'h40, 16'(depth));
     end
-    if (resets_done == 5 && cycle == core_release_cycle + 200) stop_cycle = cycle;
+
+    // Resets 6 and 7 release rename one and two cycles after the block. Before reset 7,
+    // QUEUE_LIMIT2 is lowered to 4, which the fresh copy must bring back to the core.
+    if (resets_done == 5 && cycle == core_release_cycle + 200) begin
+      rename_delay = 1;
+      request_core_reset(4);
+      resets_done++;
+    end
+    if (resets_done == 6 && cycle == core_release_cycle + 150) ring_write(ring_edge + 1, 8'h42, 16'h0004);
+    if (resets_done == 6 && cycle == core_release_cycle + 300) begin
+      rename_delay = 2;
+      request_core_reset(6);
+      resets_done++;
+    end
+    if (resets_done >= 6) script_fill();
+    if (resets_done == 7 && cycle == core_release_cycle + 330) begin
+      foreach (cands[i])
+        if (cands[i].outstanding[2] > 4)
+          fail($sformatf("queue 2 holds %0d credits and entries after the core reset, above QUEUE_LIMIT2 = 4", cands[i].outstanding[2]));
+      ring_write(ring_edge + 1, 8'h42, 16'(depth));
+    end
+    if (resets_done == 7 && cycle == core_release_cycle + 450) stop_cycle = cycle;
   endfunction
 
-  int resets_done;
-  int core_release_cycle_first;
+  // After the reset every queue takes as many micro-ops as its default limit, all waiting for
+  // one load, on the credits that rename holds from reset on. The load comes once the fresh
+  // copy of the ring registers is in force.
+  int fill_load;
+
+  function automatic void script_fill();
+    if (cycle == core_release_cycle) begin
+      set_profile("quiet");
+      fill_load = LOAD_LABEL + next_label;
+      next_label += 2;
+      for (int q = 0; q < 4; q++)
+        for (int i = 0; i < depth + 2; i++) plan_uop(cycle, q, -1, 1 + (i + q) % 4, 1, 3'b000, 3'b000, fill_load, -2);
+    end
+    if (cycle == core_release_cycle + depth + 20) begin
+      if (first_accept_cycle != first_ready_cycle)
+        fail($sformatf("the first group after the core reset was accepted in cycle %0d, not in the first cycle with disp_ready (%0d)",
+                       first_accept_cycle, first_ready_cycle));
+      for (int k = 0; k < 4; k++)
+        if (accepted_since_reset[k] != depth || rename_credits[k] != 0)
+          fail($sformatf("after the core reset queue %0d took %0d micro-ops and rename holds %0d credits, not %0d and 0",
+                         k, accepted_since_reset[k], rename_credits[k], depth));
+    end
+    if (cycle == core_release_cycle + 100) begin
+      if (resets_done == 7)
+        foreach (cands[i])
+          if (cands[i].limit[2] != 4)
+            fail($sformatf("QUEUE_LIMIT2 = 4, written before the core reset, is not in force at the core 100 cycles after it (limit %0d)",
+                           cands[i].limit[2]));
+      plan_load(cycle + 1, fill_load, 0, 0);
+    end
+    if (cycle == core_release_cycle + 130) set_profile("reset_core");
+  endfunction
 
   function automatic void request_core_reset(int length);
     core_reset_start = cycle;
@@ -2324,7 +2771,43 @@ module isq_tb;
       order_events(third, n + 4);
       order_index++;
     end
-    if (n == 90 + 24 * 6 + 20) stop_cycle = cycle + 40;
+
+    // A write presented in the first ring cycle after ring_rst_n rises, then one presented
+    // during a ring reset. Each is taken at edge 3 after the release, read back, and the first
+    // lowers the limit of queue 0 at the core.
+    if (n == 255) ring_idle_reads = 0;
+    if (n == 260) begin
+      ring_reset_start = 262;
+      ring_reset_length = 3;
+      ring_write(265, 8'h40, 16'h0004);
+      plan_ring[plan_ring.size() - 1].after_reset = 1;
+      ring_read_at(266, 8'h40);
+      plan_ring[plan_ring.size() - 1].expect_data = 4;
+    end
+    if (n == 270) ring_idle_reads = 1;
+    if (n == 290)
+      foreach (cands[i])
+        if (cands[i].limit[0] != 4)
+          fail($sformatf("QUEUE_LIMIT0 = 4, written right after the ring reset, is not in force at the core (limit %0d)", cands[i].limit[0]));
+    if (n == 320)
+      foreach (cands[i])
+        if (cands[i].outstanding[0] > 4)
+          fail($sformatf("queue 0 holds %0d credits and entries, above QUEUE_LIMIT0 = 4 written right after the ring reset", cands[i].outstanding[0]));
+    if (n == 325) ring_idle_reads = 0;
+    if (n == 330) begin
+      ring_reset_start = 332;
+      ring_reset_length = 2;
+      ring_write(332, 8'h41, 16'h0005);
+      plan_ring[plan_ring.size() - 1].after_reset = 1;
+      ring_read_at(333, 8'h41);
+      plan_ring[plan_ring.size() - 1].expect_data = 5;
+    end
+    if (n == 340) ring_idle_reads = 1;
+    if (n == 350) begin
+      ring_write(351, 8'h40, 16'(depth));
+      ring_write(352, 8'h41, 16'(depth));
+    end
+    if (n == 370) stop_cycle = cycle + 40;
   endfunction
 
   function automatic void order_events(int what, int at);
@@ -2337,8 +2820,6 @@ module isq_tb;
       default: core_reset_ring_edge = at;
     endcase
   endfunction
-
-  int core_reset_ring_edge;
 
   function automatic void script_random();
     if (cycle < core_release_cycle + 6 || draining || audit_state != 0) return;
@@ -2391,12 +2872,21 @@ module isq_tb;
     $display("run %s: %0d ring register changes, %0d ring reads, at most %0d model candidates, %0d free list audits, %0d sources checked",
              test, stat_ring_changes, ring_reads, stat_max_candidates, audits_passed, wake_checks);
     if (stat_tag_reuse > 0) $display("run %s: %0d tags of removed micro-ops given again at once", test, stat_tag_reuse);
+    if (stat_reuse_rounds > 0)
+      $display("run %s: %0d rounds reused the tags of removed micro-ops that broadcast in the flush cycle or the one before, %0d such broadcasts dropped from the dispatch history",
+               test, stat_reuse_rounds, cands[0].voided);
     if (stat_flushes > 0)
       $display("run %s: flushes met older broadcasts in the delay lines %0d/%0d/%0d/%0d times and younger ones %0d/%0d/%0d/%0d times (ports 0 to 3)",
                test, stat_line_kept[0], stat_line_kept[1], stat_line_kept[2], stat_line_kept[3],
                stat_line_removed[0], stat_line_removed[1], stat_line_removed[2], stat_line_removed[3]);
+    if (stat_pair_cancels > 0)
+      $display("run %s: %0d selections on tags of both load ports cancelled through one port", test, stat_pair_cancels);
     if (r5_count > 0)
       $display("run %s: %0d single-cycle micro-ops behind four-cycle ones waited at most %0d cycles", test, r5_count, r5_max_wait);
+    $display("run %s: %0d groups waited at the port, at most %0d cycles, %0d source ready bits set while waiting",
+             test, stat_held, stat_held_max, stat_refreshed);
+    $display("run %s: ring_out_ready low at %0d edges, ring node full at %0d edges, %0d packets taken at edge 3 after a ring reset",
+             test, ring_stall_edges, ring_full_edges, stat_ring_after_reset);
     finished = 1;
     $display("BENCH PASS");
     $finish;
@@ -2428,6 +2918,12 @@ module isq_tb;
     stall_ready = 0;
     stall_credit = 0;
     stall_rob = 0;
+    stat_refreshed = 0;
+    stat_pair_cancels = 0;
+    stat_ring_after_reset = 0;
+    stat_reuse_rounds = 0;
+    stat_held = 0;
+    stat_held_max = 0;
     latency_max = 0;
     gap_max = 0;
     r5_max_wait = 0;
@@ -2445,10 +2941,10 @@ module isq_tb;
     core_release_time = 0.0;
     for (int k = 0; k < 4; k++) begin
       absorbed_limit[k] = 0;
+      absorbed_copy[k] = -2;
       absorbed[k] = 0;
     end
   endfunction
-
 
   initial begin
     isq_model m;
@@ -2470,8 +2966,9 @@ module isq_tb;
     last_issue_cycle = 0;
     reset_acted = 0;
     core_in_reset = 1;
-    core_release_cycle = POWER_UP_CYCLES + 1;
-    core_release_cycle_first = POWER_UP_CYCLES + 1;
+    core_release_cycle = NEVER;
+    core_release_cycle_first = NEVER;
+    rename_delay = 0;
     core_reset_start = -1000;
     core_reset_length = 0;
     ring_reset_start = -1000;
@@ -2489,6 +2986,9 @@ module isq_tb;
     order_index = 0;
     sweep_index = 0;
     sweep_next = 0;
+    stall_round = 0;
+    stall_state = 0;
+    retire_to_free = 0;
     set_profile(test == "random" ? "random" : test);
     void'($value$plusargs("p_slot=%d", p_slot));
     void'($value$plusargs("p_dep_alu=%d", p_dep_alu));
@@ -2520,16 +3020,41 @@ module isq_tb;
       "reset_ring": stop_cycle = 6000;
       default: stop_cycle = 2500;
     endcase
+    case (test)
+      "ring", "reset_ring": p_ring_stall = 20;
+      "random": p_ring_stall = 8;
+      default: p_ring_stall = 0;
+    endcase
+    void'($value$plusargs("p_hold=%d", p_hold));
+    void'($value$plusargs("p_ring_stall=%d", p_ring_stall));
     for (int k = 0; k < 4; k++) ring_regs[k] = 16;
     ring_regs[4] = 1;
     ring_hist.delete();
     ring_phase = 0;
     ring_edge = 0;
-    ring_pkt_valid = 0;
+    ring_fifo.delete();
+    ring_ready_expected = 0;
+    ring_stall_left = 0;
+    ring_idle_reads = 1;
+    ring_stall_edges = 0;
+    ring_full_edges = 0;
+
+    // the first packet reads QUEUE_LIMIT0, whose reset value is the depth, and waits out the reset
+    ring_pkt_valid = 1;
+    ring_pkt_write = 0;
+    ring_pkt_addr = 8'h40;
+    ring_pkt_data = 0;
+    ring_pkt_probe = 1;
+    ring_pkt_expect = -1;
+    ring_pkt_after_reset = 0;
     for (int r = 0; r < 128; r++) holder[r] = NEVER;
     core_reset_env();
     m = new(16);
     m.copy_index = -1;
+    if ($test$plusargs("selftest=stale_broadcast")) begin
+      m.selftest_stale_broadcast = 1;
+      $display("self-test: the model takes broadcasts of removed micro-ops as wakeups, so this run must fail");
+    end
     cands.push_back(m);
     for (int k = 0; k < 4; k++) group_desc[k].id = -1;
     group_valid = 0;
@@ -2551,10 +3076,11 @@ module isq_tb;
     ld_cancel = 0;
     fl_valid = 0;
     rt_valid = 0;
-    ring_in_valid = 0;
-    ring_in_write = 0;
-    ring_in_addr = 0;
-    ring_in_data = 0;
+    ring_in_valid = ring_pkt_valid;
+    ring_in_write = ring_pkt_write;
+    ring_in_addr = ring_pkt_addr;
+    ring_in_data = ring_pkt_data;
+    ring_out_ready = 1;
     #0.1;
     rst_n = 0;
     ring_rst_n = 0;
