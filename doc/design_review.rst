@@ -151,6 +151,91 @@ are kept under runs/.
      - placement check of the taps and of the floorplan script's blockages
        (``scripts/check_floorplan.py``)
 
+Second review
+-------------
+
+A second reading of the plan against the requirements worked six more cases
+through it by hand. Each case held for the plan as written. Four were already
+closed by the design, because the interface specification and the RTL had
+settled the point differently from the plan's wording. Two needed changes,
+the credit counts at reset and a ready signal on each ring link, which also
+change the ports. The cases were then run as directed tests on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A flush in F removes X, which broadcasts integer tag p in F. Rename
+       frees p and gives it to Y in the first group after the flush, where Z
+       reads p as not ready. The history still holds the broadcast of F, so Z
+       wakes and can issue before Y.
+     - high
+     - Already in the design: each history entry keeps its producer's
+       ``rob_id``, and the flush of the cycle and of the cycle before drop
+       the entries of removed producers. The interface now states that such a
+       broadcast wakes no later group.
+     - ``+test=flush``, which reuses the integer tag and flag register of a
+       producer removed in F, F-1 or F-2 in the first group after the flush,
+       at latencies 1 to 3
+   * - R14
+     - ``disp_ready`` is 0 from cycle 10 to 29 while rename holds a group whose
+       source waits for a producer that broadcasts in cycle 12. The group is
+       accepted in cycle 30 with its bits of cycle 10, the history covers
+       only cycles 27 to 29, and the micro-op never issues.
+     - high
+     - The interface requires rename to update the ready bits of a group that
+       waits at the port in every cycle, and judges them at acceptance.
+     - ``+test=stall``, with groups held at the port for 22 to 30 cycles while
+       their producers and loads wake them early in the stall
+   * - R15
+     - With eight free flag registers the plan keeps ``disp_ready`` up for a
+       third group after two full groups, because the registered count has not
+       yet seen the first group's allocation.
+     - high
+     - Already in the design: the interface rule subtracts the writers of the
+       group allocated in the cycle and of the group accepted in it from the
+       count at the start of the cycle.
+     - ``+test=stall``, which leaves four to eight registers free with
+       retirement stopped, offers full flag-writer groups back to back and
+       checks in every cycle that no register has two holders
+   * - R16
+     - Rename leaves reset a cycle after the block and misses the default
+       credits, which the block returns once. The block counts them as held,
+       no entry is ever freed, and dispatch never starts.
+     - high
+     - The credit counts reset to the default limits, as rename's own
+       counters do, and no credit is returned at start-up.
+     - ``+test=reset_core``, with rename released one and two cycles after the
+       block and every queue filled to its limit afterwards
+   * - R17
+     - M reads one source from each load port, both tags arrive in T, M is
+       selected in T+1 and only port 1 is cancelled. A delay-line entry that
+       records one port keeps M's broadcast, and its dependant issues on data
+       that never came.
+     - high
+     - Already in the design: the cancel acts on the grant in its own cycle,
+       through the ready bits that each pattern of cancels would take away,
+       so a cancelled micro-op never enters the delay line.
+     - ``+test=cancel``, at latencies 1 to 4, with either port cancelled and
+       ``SPEC_WAKEUP`` on and off
+   * - R18
+     - The ring master writes ``QUEUE_LIMIT0`` in the first ring cycle after
+       ``ring_rst_n`` rises. The node is still in reset, has no way to refuse,
+       and drops the write.
+     - medium
+     - Each ring link has a ready (``ring_in_ready``, ``ring_out_ready``). The
+       node holds up to two packets, and its ready is 0 from the assertion of
+       a ring reset until after edge 2 of the release.
+     - ``+test=reset_ring``, with a write presented in the first ring cycle
+       after release and one during the reset, and ``+test=ring`` with
+       back-pressure on ``ring_out``
+
 Two further testbench runs cover requirements rather than findings.
 ``+test=workload`` measures the sustained throughput of four dispatches and
 four issues per cycle, and ``+test=latency`` measures the latency from dispatch

@@ -20,11 +20,17 @@ place-17    e6c6a14 placement    -1.1      -1.1      not run  0          n/a   8
 place-t     (work)  placement    +66.2     0         not run  0          n/a   depth 17         ``rtl_timing.rst``
 route-C     (work)  route, GDS   +8.7      0         +8.3     0          0     10,172 um2, 57%  ``layout.rst``
 freeze      9bd8874 sign-off     +68.9     0         +6.8     0          0     49,364 cells     ``signoff.rst``
+audit       9bd8874 sign-off     n/a       n/a       n/a      n/a        n/a   clocks and sdc   ``signoff.rst``
+ir-E        (work)  route, GDS   +70.0     0         +9.1     0          0     10,608 um2, 57%  ``ir.rst``
+review      fec78a3 sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
-committed (route-C on the depth-16 netlist). The freeze row is the whole
-sign-off run, whose slack, hold and DRC figures are sign-off's own. place-18 and place-17 are ``make ci`` followed by ``make
+committed (route-C on the depth-16 netlist). The freeze and review rows are
+whole sign-off runs, whose slack, hold and DRC figures are sign-off's own; the
+audit row ran clocks, sdc, constrained and exceptions alone on the freeze
+layout. ir-E ran on the netlist of the freeze with the new power grid and the
+60 ps setup repair, and its figures are the flow's final report. place-18 and place-17 are ``make ci`` followed by ``make
 pnr-report`` in a clean clone of the named commit. At depth 17 all twenty
 worst paths start at ``fl_rob_id`` and end at the broadcast delay lines and
 the credit counters, 18 to 21 cells deep with 7% wire delay; the fix belongs

@@ -3,12 +3,16 @@ isq,bench_dependent_issue_gap_cycles,1
 isq,bench_dispatch_per_cycle,4
 isq,bench_issue_latency_cycles,6
 isq,bench_issue_per_cycle,4
-isq,cell_area_um2,8886.29
+isq,cell_area_um2,8895.77
 isq,core_area_um2,18662.4
 isq,die_area_um2,19894.1
-isq,hold_slack_ns,0.006764
+isq,excepted_endpoints,5834
+isq,exceptions,12
+isq,hold_slack_ns,0.005991
+isq,max_delays_ns,11.25
 isq,period_ns,1.25
-isq,power_mw,120.987
-isq,setup_slack_ns,0.068928
-isq,synth_cells,49670
-isq,wire_length_um,483820
+isq,power_mw,120.883
+isq,setup_slack_ns,0.075126
+isq,synth_cells,49770
+isq,timed_endpoints,43752
+isq,wire_length_um,479137

@@ -1,104 +1,96 @@
-Whole sign-off run at RTL freeze
-================================
+Whole sign-off runs
+===================
 
-The first whole run of ``signoff run signoff/isq.toml --record`` on the design
-of commit 9bd8874 (RTL frozen at f098e0b, ``QUEUE_DEPTH`` 17), built with
-``make pnr-final`` from a clean ``build/``: synthesis, floorplan on the frozen
-outline, placement with scan, clock tree, routing, fill and GDS. Both modes
-(``func`` and ``shift``) were timed at the slow (SS), typical (TT) and fast (FF)
+Each run is ``signoff run signoff/isq.toml -j 12 --record`` on a layout built
+by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
+(``func`` and ``shift``) timed at the slow (SS), typical (TT) and fast (FF)
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
-Verdict
--------
+Run at commit fec78a3
+---------------------
 
-The run is not signed off. Its last line::
+The layout holds the RTL of commit f20e923 (ring ready and credit counts from
+reset, design review R16 and R18), the power grid of ``runs/ir.rst`` (run C)
+and the flow's setup repair to 60 ps of slack. It took 62 minutes, most of it
+in the timing audit of ``func`` at SS, which finished within the raised
+time-out (``patience = 3``). Its last line::
 
-    SIGNOFF FAIL isq (not signed off): 23 passed; failed: ir, clocks, sdc, constrained, exceptions;
+    SIGNOFF FAIL isq (not signed off): 27 passed; failed: sdc;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Static IR drop fails on both rails. The checks clocks, sdc, constrained and
-exceptions were not judged: the timing audit of the ``func`` mode at the slow
-corner, which they share, had not finished after the 60-minute time-out::
+Every check passed but ``sdc``, whose four failing items are the two ready
+ports of the ring links::
 
-    ERROR clocks       0 of 1 items passed, 4601 s
-            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    FAIL  sdc          17 of 21 items passed, 3722 s
+            fail input_delay/func: ring_out_ready: no [[timing.port]] gives input_ns
+                 (the SDC has [0, 4] ns against the mean clock arrival at SS)
+            fail output_delay/func: ring_in_ready: no [[timing.port]] gives output_ns
+                 (the SDC has [0, 4] ns against the mean clock arrival at SS)
+            (the same two in the shift mode)
 
-The configuration now sets ``patience = 3`` for the next run. The same audit
-finished in a partial run on the depth-16 layout (clocks passed there with a
-port skew of 22.8 ps), and sdc, constrained and exceptions pass in the early
-run of every CI landing on the placed design. Every other check passed (lines
-from the report)::
+The specification's limits give the ``ring_in_`` ports an input budget and
+the ``ring_out_`` ports an output budget, which held while every ring port
+carried data. The readies run against the data, so the limits have no entry
+that covers them. The SDC gives both the ring budget of 4 ns, and their paths
+meet it (``ring_in_ready`` +5.75 ns at SS in shift mode). The four items stand
+in ``signoff/pending`` as a gap of the limits. Lines from the report::
 
-    PASS  placement    4 of 4 items passed
-    PASS  design       14 of 14 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  size         2 of 2 items passed
-            note: the design has 49364 of the 100000 cells planned
-    PASS  structure    6 of 6 items passed
-    PASS  macros       11 of 11 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  crossings    6 of 6 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  bench        15 of 15 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  parasitics   3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 16 pin shapes on M9; VSS over its 16 pin shapes on M9
     PASS  slack        42 of 42 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  power        4 of 4 items passed
-    PASS  gatesim      22 of 22 items passed
-    PASS  drc          3 of 3 items passed
-            note: the deck ran on 44 of the die's 216 windows; --seed draws others
-            note: 32040 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed
             note: survivor 15 (all): rtl/isq_age_compare.sv:31: u_queue1.g_entry[11].u_flush_compare.byte_differ stuck at 1
-    FAIL  ir           0 of 2 items passed
-            fail drop/VDD: 7.8901 % (at most 3), 55.2 mV at u_queue3.u_payload3.u_macro (171.898, 19.344)
-            fail drop/VSS: 7.5017 % (at most 3), 52.5 mV at u_queue3.u_payload3.u_macro (171.898, 18.576)
-            note: static, with ideal supplies: VDD over its 8 pin shapes on M9; VSS over its 8 pin shapes on M9
     PASS  rtl          7 of 7 items passed
-            note: not a full proof: 41 of 32437 compare points rest on 20000 random cycles
+            note: not a full proof: 40 of 32516 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 44 of the die's 216 windows; --seed draws others
+            note: 37126 markers lie in 16 rules that stock blocks break too, and are not judged
 
-Worst slack by mode and corner, from the run's timing reports:
+Worst slack by mode and corner (ns), from the run's report:
 
-========= ======= ============= ===================================================
-mode      corner  worst slack   path
-========= ======= ============= ===================================================
-func      SS      setup +68.9   ``fl_rob_id[7]`` into the flush kill
-func      TT      setup +215.7
-func      FF      hold +6.8
-shift     SS      setup +5,431
-shift     FF      hold +6.8
-========= ======= ============= ===================================================
+====== ====== ======== ======== ================================================
+mode   corner setup    hold     worst setup path
+====== ====== ======== ======== ================================================
+func   SS     +0.0751  +0.0183  ``fl_rob_id[7]`` to the enable of queue 2's
+                                issue clock gate
+func   TT     +0.2275  +0.0149
+func   FF     +0.2988  +0.0060  hold: ``disp_imm[18]`` into D1
+shift  SS     +5.4487  +0.0183  ``ring_in_addr[3]`` to ``ring_out_data``
+shift  FF     +5.7129  +0.0060
+====== ====== ======== ======== ================================================
 
-The worst functional setup path is a flush path at +68.9 ps, so the wakeup
-loop and the ``ld_`` and ``fl_`` paths all keep the 60 ps that the
-specification reserves for the kit update.
+The worst functional setup path is a flush path at +75.1 ps, so the wakeup
+loop and the ``ld_`` and ``fl_`` paths keep the 60 ps that the specification
+reserves for the kit update. Clock skew read 40.9 ps and port skew 30.6 ps,
+with a mean insertion delay of 299.6 ps on ``clk`` at SS. Static drop read
+10.9 mV (1.56%) on the worse rail against 3%, where the first run read 7.89%.
 
-Static IR drop
---------------
+``--record`` wrote the run's figures to ``signoff.csv``: 49,770 cells after
+synthesis (49,368 in the size check), cell area 8,895.8 um2, 57.0% of the
+core after the tree and repair, wire length 479,137 um, power 120.9 mW on the
+workload (98.3 mW of it the SRAM estimate), setup slack 75.1 ps and hold slack
+6.0 ps. The goals passed (4 of 4).
 
-Both rails drop more than twice the limit, worst at the payload SRAM in the
-south-east corner of the row. The drop is read with each rail fed over its
-eight M9 pin shapes. The grid has M8 and M9 straps of 1.6 um at a pitch of
-21.6 um, M7 at 10.8 um and M5 and M6 at 5.4 um, and the SRAMs reach M6 only
-through M5 straps of 0.12 um over their M4 pins. The payload row draws 24 mW
-of the SRAM estimate in a band about 17 um tall along the south edge. The
-cause is the sparse upper mesh: the M8 straps at 21.6 um miss the SRAM row,
-M7 runs in the channels beside the SRAMs, and each SRAM reaches M6 over nine
-M5-M6 vias per rail. Trials of denser grids are recorded in ``ir.rst``: with
-M8 and M9 at 10.8 um and M7 over every SRAM the drop read 1.13% and 1.56%,
-but setup fell from +67 to +22 ps on the ``fl_`` paths, below the 60 ps
-reserve, so the grid waits for its own timing closure. Both items stand in
-``signoff/pending``.
+Run at RTL freeze, commit 9bd8874
+---------------------------------
 
-Figures recorded
-----------------
+The first whole run, on the frozen RTL with the first power grid, ended::
 
-``--record`` wrote the run's main figures to ``signoff.csv``: 49,670 cells
-after synthesis, core 18,662.4 um2, die 19,894.1 um2, cell area 8,886.3 um2,
-wire length 483,820 um, power 121.0 mW on the workload (of which about 98 mW
-is the SRAM estimate), setup slack 68.9 ps and hold slack 6.8 ps. The goals
-passed (4 of 4).
+    SIGNOFF FAIL isq (not signed off): 23 passed; failed: ir, clocks, sdc, constrained, exceptions
+
+Static drop read 7.89% (VDD) and 7.50% (VSS), 55.2 mV at the payload SRAM in
+the south-east corner of the row, because the M8 and M9 straps at 21.6 um
+missed the SRAM row (diagnosis and trials in ``ir.rst``). The timing audit of
+``func`` at SS, which clocks, sdc, constrained and exceptions share, did not
+finish within the 60-minute time-out. A run of these four checks alone on the
+same layout with ``patience = 3`` then passed every item of clocks, sdc and
+constrained. Its exceptions items failed only because
+``constraints/common.tcl`` was edited while that run read it, which shifted
+the line numbers between its sessions, so that run did not judge exceptions.
+Setup slack was +68.9 ps and hold +6.8 ps.
