@@ -62,7 +62,17 @@ name = ["fl_*", "rt_*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.625]
 
-# west edge
+# west edge; each link's ready runs against its data, with the same ring budget
+[[timing.port]]
+name = ["ring_in_ready"]
+modes = ["func", "shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["ring_out_ready"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = ["ring_in_*"]
 modes = ["func", "shift"]
@@ -89,6 +99,13 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# outline fixed at RTL freeze: 48% starting utilization of the frozen netlist at 1.6:1,
+# die 177.120 x 112.320 um
+[[goal]]
+figure = "die_area_um2"
+min = 19894.0
+max = 19894.2
 
 # throughput and fixed latencies, from the sustained workload and the latency runs
 [[goal]]
