@@ -2,11 +2,11 @@ Interface of the integer issue queue
 ====================================
 
 The block ``isq`` takes up to four renamed micro-ops per cycle from rename,
-renames their flag groups, holds them in four queues and issues the oldest
-ready micro-op of each queue to its ALU port. This document gives what is seen
-at the ports and at the ring registers, cycle by cycle, for verification and
-for the units around the block. Sizes are given for ``QUEUE_DEPTH`` = 16. The
-parameter may be set from 12 to 20, and every figure named "depth" follows it.
+renames their flag groups, holds them in four queues of 17 entries and issues
+the oldest ready micro-op of each queue to its ALU port. This document gives
+what is seen at the ports and at the ring registers, cycle by cycle, for
+verification and for the units around the block. Every size below is for the
+built depth of 17 entries per queue (``QUEUE_DEPTH`` = 17).
 
 Conventions
 -----------
@@ -147,15 +147,15 @@ The ring node owns five registers. Every other address passes through.
 ========= ================= ====== ============= ===========================================
 address   name              bits   reset         function
 ========= ================= ====== ============= ===========================================
-``0x40``  ``QUEUE_LIMIT0``  [4:0]  depth         credits of queue 0, from 1 to depth
-``0x41``  ``QUEUE_LIMIT1``  [4:0]  depth         credits of queue 1
-``0x42``  ``QUEUE_LIMIT2``  [4:0]  depth         credits of queue 2
-``0x43``  ``QUEUE_LIMIT3``  [4:0]  depth         credits of queue 3
+``0x40``  ``QUEUE_LIMIT0``  [4:0]  17            credits of queue 0, from 1 to 17
+``0x41``  ``QUEUE_LIMIT1``  [4:0]  17            credits of queue 1
+``0x42``  ``QUEUE_LIMIT2``  [4:0]  17            credits of queue 2
+``0x43``  ``QUEUE_LIMIT3``  [4:0]  17            credits of queue 3
 ``0x44``  ``SPEC_WAKEUP``   [0]    1             load tags wake consumers speculatively
 ========= ================= ====== ============= ===========================================
 
 Unused bits read as 0. A write to a ``QUEUE_LIMIT`` register whose 16-bit
-data is 0 or above depth is ignored, and the register keeps its value. A write
+data is 0 or above 17 is ignored, and the register keeps its value. A write
 to ``SPEC_WAKEUP`` takes bit 0 of the data.
 
 Dispatch
@@ -361,9 +361,10 @@ The block counts, for each queue, the credits outstanding: those held by
 rename, those of micro-ops in the dispatch pipeline, and those of micro-ops in
 the queue. In every cycle the count is lowered by the micro-ops that leave, and
 the block then returns ``max(0, QUEUE_LIMITq - outstanding)`` credits, which
-raises the count by as much. A return is at most depth, so it fits the 5-bit
-field. ``crd_count`` in cycle ``t+1`` holds the credits returned for the count
-made in cycle ``t``.
+raises the count by as much. The count never exceeds 17, so at most 17
+micro-ops of a queue are in the dispatch pipeline and the queue together, and a
+return is at most 17, which fits the 5-bit field. ``crd_count`` in cycle
+``t+1`` holds the credits returned for the count made in cycle ``t``.
 
 A micro-op leaves in these cycles:
 
@@ -375,7 +376,7 @@ A micro-op leaves in these cycles:
 A lowered limit returns no credit until the count has fallen below it. A raised
 limit returns the difference in the cycle after it takes effect.
 
-A core reset sets each count to the default limit (depth), as held by rename,
+A core reset sets each count to the default limit of 17, as held by rename,
 and rename's own credit counters reset to the same value. No credit is returned
 at start-up, so none can be lost while rename is still in reset.
 

@@ -7,7 +7,7 @@ The design
 Rosenheim-ISQ is the integer issue queue of one core of an x86-64 server
 processor, built on ASAP7 for a core clock of 800 MHz. Every cycle it accepts
 up to four renamed micro-ops from rename, renames their three flag groups,
-holds them in four queues of 16 entries and issues the oldest ready micro-op of
+holds them in four queues of 17 entries and issues the oldest ready micro-op of
 each queue to its ALU port. Entries wake on the destination tags of issued
 micro-ops and on the tags of two load ports, the latter speculatively with a
 cancel one cycle later. A register ring node sets a credit limit for each queue
@@ -57,8 +57,7 @@ core at 1.6:1               about 180 x 112 µm width = sqrt(1.6 x area)
 =========================== ================== ==========================================
 
 The core is rounded to whole rows (0.27 µm) and sites (0.054 µm), about 415
-rows. The 1.6:1 ratio applies to the core, and the die adds a narrow uniform
-margin around it.
+rows.
 
 The outline was fixed at RTL freeze from the synthesized netlist at
 ``QUEUE_DEPTH`` = 17, which holds 7,239.8 µm² of standard cells and 1,696.0 µm²
@@ -67,17 +66,35 @@ of macros (by their LEF outlines):
 =========================== ==========================================
 item                        frozen value
 =========================== ==========================================
-core                        172.800 x 108.000 µm (400 rows, 3,200 sites)
+core                        172.800 x 108.000 µm (400 rows, 3,200 sites),
+                            1.6:1
 core area                   18,662.4 µm²
-die                         177.120 x 112.320 µm (2.16 µm margin)
+core corners                (2.160, 2.160) and (174.960, 110.160) µm
+margin                      2.160 µm on every side
+die                         177.120 x 112.320 µm, 1.577:1
+die corners                 (0, 0) and (177.120, 112.320) µm
 utilization at the start    47.88%
 =========================== ==========================================
+
+The 1.6:1 ratio of the requirement applies to the core, not to the die. The
+core is the rectangle that holds the standard-cell rows and the macros, and
+the starting utilization is defined on its area, so both targets fix the same
+rectangle. The die adds the margin on every side. The margin is a whole number
+of rows (8) and sites (40), so the row and site grid of the core continues from
+the die origin.
+
+The margin holds no rows, cells or power grid. The signal pins sit on the die
+edge inside it, and the router uses it to bring each pin to the core. The
+block's power grid stops at the core edge, and the grid of the processor core
+joins it on M9 from above (see Power grid and IR drop), so the margin carries
+no power ring. Core integration places the block by its die, with the origin at
+(0, 0) and the size given above.
 
 Regions
 ~~~~~~~
 
-The four columns hold Q0 to Q3 from west to east, each about 45 µm wide.
-From north to south the block contains:
+The four columns hold Q0 to Q3 from west to east, each a quarter of the core
+(43.2 µm) wide. From north to south the block contains:
 
 =================== ================== ========================================================
 region              height             contents
@@ -114,13 +131,13 @@ Edges and layers
 =========== ======== ========= =========================================================
 edge        length   pin layer pins
 =========== ======== ========= =========================================================
-north       180 µm   M5        ``disp_`` (slot k above column k), ``crd_count`` (queue k
+north       177.1 µm M5        ``disp_`` (slot k above column k), ``crd_count`` (queue k
                                above column k), ``disp_ready``, ``clk`` and ``rst_n`` at
                                the centre
-south       180 µm   M5        ``iss_`` (port k below column k)
-east        112 µm   M4        ``ld_`` at the height of the entry band, ``fl_`` and ``rt_``
+south       177.1 µm M5        ``iss_`` (port k below column k)
+east        112.3 µm M4        ``ld_`` at the height of the entry band, ``fl_`` and ``rt_``
                                on the upper part beside the checkpoint SRAM
-west        112 µm   M4        ``ring_in_``, ``ring_out_``, ``ring_clk``, ``ring_rst_n``,
+west        112.3 µm M4        ``ring_in_``, ``ring_out_``, ``ring_clk``, ``ring_rst_n``,
                                ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 =========== ======== ========= =========================================================
 
@@ -183,9 +200,16 @@ after dispatch, two cycles inside the limit of eight.
 
 Stage S is the single-cycle wakeup loop: ready flops, request, select, one-hot
 grant, destination tag multiplexer, broadcast across all four queues, compare
-at all 64 entries and back into the ready flops. A single-cycle micro-op
-broadcasts its integer and flag destinations in its select cycle, so its
-dependant can be selected in the next cycle.
+at all 68 entries (four queues of 17) and back into the ready flops. A
+single-cycle micro-op broadcasts its integer and flag destinations in its
+select cycle, so its dependant can be selected in the next cycle.
+
+Each integer destination tag on the bus is compared with 136 integer sources
+in the entries (68 entries with two sources each), and each flag destination
+tag with 204 flag sources (three groups each). Across the four ports that is
+544 integer and 816 flag tag compares per cycle. Each of the two load tags
+meets the same 136 integer sources. The group in D1 adds eight integer
+sources to each integer and load tag.
 
 Units
 -----
@@ -214,10 +238,13 @@ wrappers                      ``isq_payload_ram``, ``isq_checkpoint_ram``,
 total                                                                              about 46,000
 ============================= ==================================================== ============
 
-The requirement plans about 50,000 cells. ``QUEUE_DEPTH`` is a parameter from
-12 to 20, and after the first synthesis it is set to the depth whose measured
-count comes nearest to 50,000 (design review, finding R11). The outline then
-follows from the netlist at that depth.
+The requirement plans about 50,000 cells, with 16 entries per queue planned
+and 12 to 20 accepted after trial synthesis. ``QUEUE_DEPTH`` is set to the depth
+whose measured count comes nearest to 50,000 (design review, finding R11).
+Trial synthesis gave 46,335 cells at depth 16, 48,245 at 17 and 53,152 at 18,
+so the block is built with 17 entries per queue (synthesis runs, section Queue
+depth). The outline follows from the netlist at that depth, and every figure
+in this specification is for depth 17 unless it is marked as a plan estimate.
 
 Flag rename, free list and checkpoints
 --------------------------------------
@@ -327,17 +354,36 @@ R6).
 Select
 ------
 
-Each queue has an age matrix of depth by depth bits (16 x 16), in which the
-row of an entry marks the entries older than it. An entry requests when it is
-valid and all its used sources are ready. A micro-op of latency L broadcasts
-from a delay line L-1 cycles after its select, and each ALU port has one
-broadcast slot per cycle. Select therefore masks a request whose slot an
-earlier grant already holds, and the grant goes to the oldest request left
-after the mask.
+Each queue has an age matrix over its 17 entries (17 x 17), in which the row
+of an entry marks the entries older than it. Only the 136 bits above the
+diagonal are stored, one for each pair of entries, and the bits below it are
+their complements. An allocation writes the bit of every pair that holds the
+new entry and marks that entry younger, so the matrix needs no reset. Entries
+are numbered 0 to 16 with a 5-bit index, and a micro-op takes the
+lowest-numbered free entry.
+
+An entry requests when it is valid and all its used sources are ready. A
+micro-op of latency L broadcasts from a delay line L-1 cycles after its select,
+and each ALU port has one broadcast slot per cycle. Select therefore masks a
+request whose slot an earlier grant already holds, and the grant goes to the
+oldest request left after the mask.
 
 The select is split in two levels, as in the reference design (section IV.B).
 The first level reduces the requests within each group of four entries, and
-the second combines the group results into a one-hot grant.
+the second combines the group results into a one-hot grant. The 17 entries form
+five groups, four of four entries and a fifth that holds entry 16 alone. Its
+three other positions are tied to 0 and never request, so the second level
+combines five group results.
+
+======= ========== ===================
+group   entries    positions tied to 0
+======= ========== ===================
+0       0 to 3     none
+1       4 to 7     none
+2       8 to 11    none
+3       12 to 15   none
+4       16         17 to 19
+======= ========== ===================
 
 When the oldest request is masked by its slot, no entry of latency 2 or more is
 granted until it issues. The slots already reserved then drain within three
@@ -358,7 +404,7 @@ broadcast in F but never later. No stale broadcast can therefore reach a new
 owner of its tag.
 
 The credits of micro-ops that a flush frees are counted in F+1 and returned in
-F+2. The path from ``fl_`` through the wrap compare, the kill and a 16-input
+F+2. The path from ``fl_`` through the wrap compare, the kill and a 17-input
 count into the credit register does not fit in F (design review, finding R8,
 and the budget under Sizes and margins).
 
@@ -406,12 +452,13 @@ those of micro-ops in D0 to D2 and those of micro-ops in an entry. The count
 falls when a micro-op leaves, and a credit is returned only while the count is
 below the queue's ``QUEUE_LIMIT`` register. A lowered limit therefore applies
 once the queue has drained below it, and a raised limit returns the difference
-at once (design review, finding R4). Because the count cannot exceed the depth, a
-return fits the 5-bit ``crd_count`` field. A core reset sets the count to the
-default limit (depth), which rename also holds as credits after its own reset,
-and the core copy of the limits resets to the same value. No credit is returned
-at start-up, so none can be lost while rename is still in reset. The rule as
-seen at the ports is in the interface specification, section Credits.
+at once (design review, finding R4). The count is a 5-bit register per queue
+and cannot exceed the depth of 17, so a return also fits the 5-bit
+``crd_count`` field. A core reset sets the count to the default limit of 17,
+which rename also holds as credits after its own reset, and the core copy of
+the limits resets to the same value. No credit is returned at start-up, so
+none can be lost while rename is still in reset. The rule as seen at the ports
+is in the interface specification, section Credits.
 
 Register ring and its crossing
 ------------------------------
@@ -502,9 +549,9 @@ flag checkpoints    ``fakeram7_64x21``, 1RW     1       one 21-bit map per check
 
 The payload word holds opcode, immediate, integer sources and destination,
 flag source tags and masks, flag destination, latency, reorder ID and
-checkpoint ID, 156 of its 184 bits. A queue uses the first ``QUEUE_DEPTH`` of
-the 32 rows. Each queue writes at most one word and reads at most one word per
-cycle.
+checkpoint ID, 156 of its 184 bits. The row address is the 5-bit entry index,
+so a queue uses rows 0 to 16 of the 32, and rows 17 to 31 are never written or
+read. Each queue writes at most one word and reads at most one word per cycle.
 
 An entry is allocated in D1 and its word written at the end of D2. An entry
 freed by a grant in S is read at the end of R, and the earliest micro-op that
@@ -610,12 +657,12 @@ access. The minimum pitch is 0.096 µm on both M5 (north and south) and M4
 =========== ======== ====== =============== ==================================================
 edge        length   pins   span at 0.096   fit
 =========== ======== ====== =============== ==================================================
-north       180 µm   551    52.9 µm         29% of the edge, 137 pins (13.2 µm) above each
-                                            45 µm column
-south       180 µm   628    60.3 µm         33% of the edge, 157 pins (15.1 µm) below each
+north       177.1 µm 551    52.9 µm         30% of the edge, 137 pins (13.2 µm) above each
+                                            43.2 µm column
+south       177.1 µm 628    60.3 µm         34% of the edge, 157 pins (15.1 µm) below each
                                             column
-east        112 µm   81     7.8 µm          7% of the edge
-west        112 µm   72     6.9 µm          6% of the edge
+east        112.3 µm 81     7.8 µm          7% of the edge
+west        112.3 µm 74     7.1 µm          6% of the edge
 =========== ======== ====== =============== ==================================================
 
 The north edge counts 528 ``disp_`` pins, ``disp_ready``, 20 ``crd_count``
@@ -630,9 +677,9 @@ bus                          layers   wires       tracks                demand
 ============================ ======== =========== ===================== ===============================
 broadcast, across the width  M4, M6   about 100   36 per µm of height   2.8 µm of the entry band at
                                                                         full track use
-dispatch and payload write,  M5, M7   about 330   1,640 per column      about 20%
+dispatch and payload write,  M5, M7   about 330   1,575 per column      about 21%
 down each column
-issue, down each column      M5, M7   about 160   1,640 per column      short runs below the SRAM row
+issue, down each column      M5, M7   about 160   1,575 per column      short runs below the SRAM row
 ============================ ======== =========== ===================== ===============================
 
 The broadcast bus carries four ports of integer and flag destination tags with
