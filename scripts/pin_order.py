@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Pin order of a placed or routed DEF, by edge and position, as CSV."""
+
+import argparse
+import re
+import sys
+from fractions import Fraction
+
+EDGES = ("north", "south", "east", "west")
+COLUMNS = ("pin", "direction", "edge", "layer", "x_um", "y_um")
+
+# pin shapes farther than this from the die edge are not edge pins
+EDGE_TOLERANCE_UM = Fraction(1)
+
+
+class Unreadable(Exception):
+    pass
+
+
+def transform(rectangle, orientation, origin):
+    """Pin shape in die coordinates, from its offsets around the pin's origin."""
+    (xl, yl), (xh, yh) = rectangle
+    corners = [(xl, yl), (xh, yh)]
+    turn = {
+        "N": lambda x, y: (x, y),
+        "S": lambda x, y: (-x, -y),
+        "E": lambda x, y: (y, -x),
+        "W": lambda x, y: (-y, x),
+        "FN": lambda x, y: (-x, y),
+        "FS": lambda x, y: (x, -y),
+        "FE": lambda x, y: (y, x),
+        "FW": lambda x, y: (-y, -x),
+    }.get(orientation)
+    if turn is None:
+        raise Unreadable(f"unknown orientation {orientation}")
+    moved = [turn(x, y) for x, y in corners]
+    xs = sorted(x + origin[0] for x, _ in moved)
+    ys = sorted(y + origin[1] for _, y in moved)
+    return (xs[0], ys[0], xs[1], ys[1])
+
+
+def read_def(path):
+    """Design name, database units, die box and the signal pins with their shapes."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;(.*?)^END PINS", text, re.S | re.M)
+    if not (design and units and die and section):
+        raise Unreadable(f"{path}: no DESIGN, UNITS, rectangular DIEAREA or PINS section")
+
+    pins = {}
+    items = [item.strip() for item in section.group(2).split(";")]
+    items = [item for item in items if item]
+    if len(items) != int(section.group(1)):
+        raise Unreadable(f"{path}: PINS declares {section.group(1)} and lists {len(items)}")
+    for item in items:
+        name = re.match(r"^- (\S+)", item)
+        if not name:
+            raise Unreadable(f"{path}: unreadable pin '{item[:60]}'")
+        name = name.group(1)
+        if re.search(r"\+ USE (POWER|GROUND)\b", item):
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        layers = re.findall(r"\+ LAYER (\S+)(?: MASK \d+)?(?: SPACING \d+| DESIGNRULEWIDTH \d+)? "
+                            r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        if item.count("+ PORT") > 1 or re.search(r"\+ (POLYGON|VIA)\b", item):
+            raise Unreadable(f"{path}: pin {name} has several ports, polygons or vias, which this script does not read")
+        if not (direction and place and layers):
+            raise Unreadable(f"{path}: pin {name} has no direction, placement or shape")
+        origin = (int(place.group(1)), int(place.group(2)))
+        shapes = []
+        for layer, xl, yl, xh, yh in layers:
+            box = transform(((int(xl), int(yl)), (int(xh), int(yh))), place.group(3), origin)
+            shapes.append((layer, box))
+        pins[name] = {"direction": direction.group(1).lower(), "shapes": shapes}
+    return {
+        "design": design.group(1),
+        "units": int(units.group(1)),
+        "die": tuple(int(value) for value in die.groups()),
+        "pins": pins,
+    }
+
+
+def edge_of(box, die, units):
+    xl, yl, xh, yh = die
+    gaps = {
+        "north": yh - box[3],
+        "south": box[1] - yl,
+        "east": xh - box[2],
+        "west": box[0] - xl,
+    }
+    edge = min(EDGES, key=lambda name: gaps[name])
+    if Fraction(gaps[edge], units) > EDGE_TOLERANCE_UM:
+        return None
+    return edge
+
+
+def microns(value, units):
+    return f"{float(Fraction(value, units)):.4f}"
+
+
+def pin_rows(layout):
+    """One row a pin, sorted by edge, then by x (north, south) or y (east, west)."""
+    units = layout["units"]
+    rows = []
+    for name, pin in layout["pins"].items():
+        if len(pin["shapes"]) != 1:
+            raise Unreadable(f"pin {name} has {len(pin['shapes'])} shapes, and the order takes one")
+        layer, box = pin["shapes"][0]
+        edge = edge_of(box, layout["die"], units)
+        if edge is None:
+            raise Unreadable(f"pin {name} lies off every edge of the die")
+        x2 = box[0] + box[2]
+        y2 = box[1] + box[3]
+        position = x2 if edge in ("north", "south") else y2
+        rows.append((EDGES.index(edge), position, name, pin["direction"], edge, layer,
+                     microns(x2, 2 * units), microns(y2, 2 * units)))
+    rows.sort()
+    return [row[2:] for row in rows]
+
+
+def render(layout):
+    lines = [f"# generated by scripts/pin_order.py from the DEF of {layout['design']}; do not edit",
+             ",".join(COLUMNS)]
+    lines += [",".join(row) for row in pin_rows(layout)]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("-o", "--output", required=True, help="CSV to write")
+    arguments = parser.parse_args()
+
+    try:
+        text = render(read_def(arguments.def_file))
+    except Unreadable as error:
+        print(f"ERROR pin order: {error}")
+        return 2
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    print(f"pin order: {text.count(chr(10)) - 2} pins written to {arguments.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
