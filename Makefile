@@ -8,6 +8,13 @@ SIGNOFF_OUT := build/signoff
 
 all: pnr-place
 
+# input stamps
+# a stage depends on stamps of its committed inputs, settings and tool versions rather than on their dates,
+# so that a fresh checkout over a kept build/ redoes only what changed; outputs of other stages in build/
+# stay prerequisites by date
+STAMP_DIR := build/stamps
+STAMP_ARGUMENTS = --stamp $(STAMP_DIR)/platform.stamp $(FLOW_HOME)/platforms/asap7
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/dft.mk
@@ -57,3 +64,25 @@ README_STAGE ?= 3_place
 readme-picture: $(PNR_DIR)/$(README_STAGE).def
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(README_STAGE) PNR_DIR=$(PNR_DIR) PICTURE_RESOLUTION=0.25 \
 	  PICTURE_OUT=runs/layout.png openroad -no_init -exit scripts/pictures.tcl > $(PNR_DIR)/logs/readme_picture.log 2>&1
+
+# stamps are written here, once, while make reads its files and before it compares any date. a new stage
+# appends "--stamp FILE" to STAMP_ARGUMENTS in an include above this point, followed by its committed input
+# files or folders, --setting NAME=VALUE for each variable that changes its result and --command for each
+# tool version, and lists FILE as a prerequisite in place of those inputs. a stamp is touched only when
+# its content changes, and an input that cannot be read or a version command that fails stops make.
+
+# cleaning and the sign-off command's own steps read no stamp
+STAMP_FREE_GOALS := clean pnr-clean bench mutants coverage
+
+# -n and -q leave the stamps as they are, so that a look with other settings costs no rebuild; a stamp
+# that would change is made phony instead, and the stages behind it show as out of date
+STAMP_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+
+ifneq ($(filter-out $(STAMP_FREE_GOALS),$(or $(MAKECMDGOALS),all)),)
+STAMPS_CHANGED := $(shell python3 scripts/stamp.py $(if $(STAMP_DRY_RUN),--dry-run) \
+  --cache $(STAMP_DIR)/digests.json $(STAMP_ARGUMENTS))
+ifneq ($(.SHELLSTATUS),0)
+$(error the input stamps could not be written)
+endif
+.PHONY: $(STAMPS_CHANGED)
+endif
