@@ -30,17 +30,29 @@ DFT_SIM := timeout $(DFT_TIMEOUT) poppy sim --threads $(DFT_THREADS) --build-thr
 # gate-level runs start from X, with the kit's cell models and without their timing
 DFT_GATE_OPTIONS := -nospecify
 
-$(DFT_ABS)/cells/%_R.v: $(DFT_KIT_MODELS)/%.v
+$(DFT_ABS)/cells/%_R.v: $(STAMP_DIR)/platform.stamp
 	@mkdir -p $(@D)
-	@cp $< $@
+	@cp $(DFT_KIT_MODELS)/$*.v $@
 
-$(DFT_ABS)/cells/%_L.v: $(DFT_KIT_MODELS)/%.v
+$(DFT_ABS)/cells/%_L.v: $(STAMP_DIR)/platform.stamp
 	@mkdir -p $(@D)
-	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(DFT_KIT_MODELS)/$*.v > $@
 
-$(DFT_ABS)/cells/%_SL.v: $(DFT_KIT_MODELS)/%.v
+$(DFT_ABS)/cells/%_SL.v: $(STAMP_DIR)/platform.stamp
 	@mkdir -p $(@D)
-	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(DFT_KIT_MODELS)/$*.v > $@
+
+# input stamps
+# a passed check is kept while its netlist is older than the result and its stamps are unchanged; the
+# stamp names the netlist, so a check of another netlist is run anew
+DFT_STAMPS := $(DFT_DIR)/stamps
+DFT_X_NAME := $(if $(DFT_NETLIST),x_check_$(basename $(notdir $(DFT_NETLIST))),x_check_rtl)
+
+STAMP_ARGUMENTS += --stamp $(STAMP_DIR)/simulator.stamp --command 'poppy --version' \
+  --stamp $(DFT_STAMPS)/scan_flush.stamp $(DFT_MACROS) $(DFT_ROOT)/tests/scan/scan_flush_tb.sv \
+    $(DFT_ROOT)/scripts/scan_chains.py --setting 'NETLIST=$(SCAN_NETLIST)' --setting 'DFT_SEED=$(DFT_SEED)' \
+  --stamp $(DFT_STAMPS)/$(DFT_X_NAME).stamp $(if $(DFT_NETLIST),,$(addprefix $(DFT_ROOT)/,$(DFT_RTL)) $(DFT_RTL_CELLS)) \
+    $(DFT_MACROS) $(DFT_ROOT)/tests/scan/x_check_tb.sv --setting 'NETLIST=$(DFT_NETLIST)' --setting 'DFT_SEED=$(DFT_SEED)'
 
 # chains of netlist $(1) traced into folder $(2)
 dft_chains = { mkdir -p $(2) && \
@@ -66,17 +78,33 @@ dft_x_check = { mkdir -p $(3) && \
 
 .PHONY: scan-flush x-check scan-flush-cases x-check-cases dft-cases
 
-scan-flush: $(DFT_CELLS) $(SCAN_NETLIST)
-	@$(call dft_chains,$(SCAN_NETLIST),$(DFT_ABS)/scan_flush)
-	@$(call dft_flush,$(SCAN_NETLIST),$(DFT_ABS)/scan_flush/chains.f,$(DFT_ABS)/scan_flush)
+# the summary of a run is printed from summary.txt, also when the check is kept
+scan-flush: $(DFT_ABS)/scan_flush/passed
+	@cat $(DFT_ABS)/scan_flush/summary.txt
+
+$(DFT_ABS)/scan_flush/passed: $(DFT_CELLS) $(SCAN_NETLIST) $(DFT_STAMPS)/scan_flush.stamp $(STAMP_DIR)/simulator.stamp
+	@rm -f $@ && mkdir -p $(@D)
+	@{ $(call dft_chains,$(SCAN_NETLIST),$(@D)) && \
+	   $(call dft_flush,$(SCAN_NETLIST),$(@D)/chains.f,$(@D)); } > $(@D)/summary.txt || \
+	  { cat $(@D)/summary.txt; exit 1; }
+	@touch $@
+
+x-check: $(DFT_ABS)/$(DFT_X_NAME)/passed
+	@cat $(DFT_ABS)/$(DFT_X_NAME)/summary.txt
 
 ifeq ($(DFT_NETLIST),)
-x-check: $(addprefix $(DFT_ROOT)/,$(DFT_RTL)) $(DFT_RTL_CELLS) $(DFT_MACROS)
+$(DFT_ABS)/x_check_rtl/passed: $(DFT_STAMPS)/x_check_rtl.stamp $(STAMP_DIR)/simulator.stamp
 	@test -n "$(DFT_RTL)" || { echo "x-check: no RTL files in design.json"; exit 1; }
-	@$(call dft_x_check,$(addprefix $(DFT_ROOT)/,$(DFT_RTL)) $(DFT_RTL_CELLS) $(DFT_MACROS),,$(DFT_ABS)/x_check_rtl)
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call dft_x_check,$(addprefix $(DFT_ROOT)/,$(DFT_RTL)) $(DFT_RTL_CELLS) $(DFT_MACROS),,$(@D)) \
+	  > $(@D)/summary.txt || { cat $(@D)/summary.txt; exit 1; }
+	@touch $@
 else
-x-check: $(DFT_CELLS) $(DFT_NETLIST)
-	@$(call dft_x_check,$(DFT_CELLS) $(DFT_MACROS) $(abspath $(DFT_NETLIST)),$(DFT_GATE_OPTIONS),$(DFT_ABS)/x_check_$(basename $(notdir $(DFT_NETLIST))))
+$(DFT_ABS)/$(DFT_X_NAME)/passed: $(DFT_CELLS) $(DFT_NETLIST) $(DFT_STAMPS)/$(DFT_X_NAME).stamp $(STAMP_DIR)/simulator.stamp
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call dft_x_check,$(DFT_CELLS) $(DFT_MACROS) $(abspath $(DFT_NETLIST)),$(DFT_GATE_OPTIONS),$(@D)) \
+	  > $(@D)/summary.txt || { cat $(@D)/summary.txt; exit 1; }
+	@touch $@
 endif
 
 # bad inputs, each of which must fail for the reason given
