@@ -2,9 +2,13 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 SIGNOFF_CONFIG := signoff/isq.toml
+SIGNOFF_ECO_CONFIG := signoff/isq_eco.toml
 SIGNOFF_OUT := build/signoff
+# options of the whole runs, such as --record or -j N
+SIGNOFF_OPTIONS ?= -j 8
 
-.PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks clean readme-picture equivalence-placed
+.PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks eco-own-checks kit-update kit-update-cases
+.PHONY: clean readme-picture equivalence-placed
 
 all: pnr-place
 
@@ -17,6 +21,9 @@ STAMP_ARGUMENTS = --stamp $(STAMP_DIR)/platform.stamp $(FLOW_HOME)/platforms/asa
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
+include eco/eco_check.mk
+include tools/handoff.mk
 include tools/dft.mk
 
 # function: design description, testbench, mutants and coverage on the RTL
@@ -41,12 +48,14 @@ ci: bench coverage mutants pnr-place equivalence-placed early floorplan-check
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
 
-# the whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and the
-# project's own checks of what it does not measure
-signoff: pnr-final
+# the whole sign-off from a clean checkout: every stage to GDS, the kit-update ECO and its hand-off views, the
+# sign-off command at both levels, and the project's own checks of what it does not measure
+signoff: pnr-final eco handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: pnr-final
@@ -55,6 +64,20 @@ own-checks: pnr-final
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory x-check
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/final.v
+
+# the same on the ECO's database, with the ECO's own limits and the view check
+eco-own-checks: eco handoff
+	$(MAKE) --no-print-directory eco-reports
+	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/final.v
+
+# kit update: banned cells, layer RC and extraction rules with the raised capacitance
+kit-update: $(ECO_KIT_FILES)
+	@cat $(ECO_KIT_DIR)/kit_update.log
+
+kit-update-cases:
+	python3 tests/cases/kit_update_bad_inputs.py --flow-home $(FLOW_HOME) --work build/kit_cases
 
 clean:
 	rm -rf build/*

@@ -7,6 +7,33 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release run at commit d05058a
+-----------------------------
+
+The limits of the specification now give ``ring_in_ready`` (an output) and
+``ring_out_ready`` (an input) the ring budget of 4 ns, and hold the die area to
+the outline fixed at RTL freeze. With those limits copied in and the four sdc
+rows (and their early copies) taken out of ``signoff/pending``, the layout was
+rebuilt by ``make pnr-final`` on a new machine and judged with the release
+bars, ``signoff run signoff/isq.toml --release -j 8``, in 58 minutes. Its
+last line::
+
+    SIGNOFF PASS isq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The rebuilt layout is the one of the run at fec78a3: ``record`` passed all 19
+figures against ``signoff.csv`` (setup +75.1 ps, hold +6.0 ps, 49,770 cells,
+wire length 479,140 um, 120.88 mW). The two ready ports now pass under their
+own entries::
+
+    PASS  sdc          21 of 21 items passed, 3461 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1544 s
+            note: the deck ran on 44 of the die's 216 windows; --seed draws others
+
+A release run judges the same 44 windows of 9.84 x 9.36 um as an ordinary
+run, so the rest of the die is covered by runs of ``drc`` alone with other
+seeds (``drc.rst``).
+
 Run at commit fec78a3
 ---------------------
 
