@@ -174,6 +174,9 @@ pnr-final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(PNR_COMMON_STAMPS)
 	$(PNR_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+$(PNR_DIR)/6_final.sdc $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+	test -s $@
+
 # the flow merges the GDS in KLayout
 STAMP_ARGUMENTS += --stamp $(STAMP_DIR)/klayout.stamp --command 'klayout -v'
 
