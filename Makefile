@@ -43,7 +43,7 @@ early: $(PNR_DIR)/place.checked
 floorplan-check: pnr-check
 
 # what every landing runs
-ci: bench coverage mutants pnr-place equivalence-placed early floorplan-check
+ci: bench coverage mutants kit-update-cases pnr-place equivalence-placed early floorplan-check
 
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
