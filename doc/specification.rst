@@ -724,5 +724,9 @@ room for the larger replacements, and the 60 ps reserve covers their delay
 together with the added wire capacitance.
 
 The frozen RTL and scripts stay as they are and still rebuild the frozen
-database. The ECO is a script on that database, with a separate sign-off
-configuration that has the same limits. It has not been run yet.
+database. The ECO is a script on that database (``eco/``), with a separate
+sign-off configuration that has the same limits, and its hand-off views are
+built from its result. The design instantiates ``ICGx2`` in every clock-gate
+wrapper, and the smallest clock gate of the kit is ``ICGx1``, so no clock gate
+is replaced and the clock tree changes only by its wire capacitance. The
+records of the ECO's runs are in runs/.
