@@ -23,6 +23,10 @@ freeze      9bd8874 sign-off     +68.9     0         +6.8     0          0     4
 audit       9bd8874 sign-off     n/a       n/a       n/a      n/a        n/a   clocks and sdc   ``signoff.rst``
 ir-E        (work)  route, GDS   +70.0     0         +9.1     0          0     10,608 um2, 57%  ``ir.rst``
 review      fec78a3 sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
+release     d05058a sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
+eco-trial   (work)  ECO          +68.4     0         +10.3    0          0     8,898.8 um2      ``kit_update.rst``
+clean-isq   8b7250c sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
+clean-eco   8b7250c ECO sign-off +68.4     0         +10.3    0          0     8,898.8 um2      ``kit_update.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
@@ -37,3 +41,9 @@ the credit counters, 18 to 21 cells deep with 7% wire delay; the fix belongs
 in the RTL (see ``placement.rst``, worst paths of run D, for the same paths at
 depth 16). The overflow column is that of the final global-route congestion
 report.
+
+The release row is the release run of the frozen design on the new limits.
+eco-trial ran sign-off's frozen, placement, routing, electrical and slack
+checks on a trial of the ECO stage. clean-isq and clean-eco are the two levels
+of one ``make signoff`` in a clean checkout, the ECO's figures at the raised
+wire capacitance. The DRC runs on further windows are in ``drc.rst``.

@@ -7,6 +7,66 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Clean checkout at commit 8b7250c, both levels
+----------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS="-j 8 --record"`` in a fresh clone of commit
+8b7250c with an empty ``build/`` rebuilt synthesis, the layout, the kit
+update, the ECO and the hand-off views, then ran the whole sign-off of the
+frozen design (``signoff/isq.toml``), the project's own checks on it, the
+whole sign-off of the ECO (``signoff/isq_eco.toml``) and the project's own
+checks on that. It took 2 hours 36 minutes: 10 minutes to build both layouts and the views, 71 minutes for each level's sign-off (the timing audits of ``func`` at SS run alone and set the pace), and a few minutes for the own checks. The last lines of the two levels::
+
+    SIGNOFF PASS isq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isq_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen design's layout is the one of the two runs below, figure for
+figure (setup +75.1 ps at SS, hold +6.0 ps at FF, 1.56% drop on VSS, 120.9
+mW). ``--record`` wrote the figures of both levels to ``signoff.csv``.
+
+The ECO's run extracted every corner with the kit update's rules and held the
+result to the frozen start and to the committed views::
+
+    PASS  frozen       7 of 7 items passed, 345 s
+    PASS  rebuilt      5 of 5 items passed, 13 s
+    PASS  corners      14 of 14 items passed, 471 s
+            note: SS takes the project's own build/kit/rcx_patterns.rules as given
+    PASS  goals        9 of 9 items passed, 0 s
+
+``frozen`` found no change of ports, pins, pin order, outline, logic,
+placement or clock tree, with 193 cells added, 409 resized, none removed or
+moved and 1,557 nets rerouted; the goal on all changes read 0.99% of the
+instances against 5%. Worst slack of the ECO by mode and corner (ns):
+
+====== ====== ======== ======== ================================================
+mode   corner setup    hold     worst setup path
+====== ====== ======== ======== ================================================
+func   SS     +0.0684  +0.0223  ``fl_rob_id[3]`` to the enable of queue 1's
+                                issue clock gate
+func   TT     +0.2199  +0.0161
+func   FF     +0.2950  +0.0103
+shift  SS     +5.4450  +0.0223
+shift  FF     +5.7113  +0.0103
+====== ====== ======== ======== ================================================
+
+Static drop read 1.56% on VSS and 1.13% on VDD, as before the ECO, and power
+121.2 mW (120.9 mW before).
+
+The project's own checks passed on both levels:
+
+=============================== =============================== ===============================
+check                           frozen design                   ECO
+=============================== =============================== ===============================
+floorplan and scan targets      pass (48.08%, 1.600, 8 chains)  outline and pins frozen
+SLVT share                      10.8% of instances              10.7% of instances
+clock skew ``clk``, SS          43.8 ps, insertion 297.6 to     45.6 ps, insertion 301.7 to
+                                341.4 ps                        347.3 ps
+scan flush, 8 chains            pass                            pass
+X check (RTL)                   pass, 0 of 945 samples unknown  same RTL
+equivalence of final netlist    EQUIVALENT                      EQUIVALENT
+ECO limits (``eco-check``)                                      pass, 0 banned, 0.46%
+=============================== =============================== ===============================
+
 Release run at commit d05058a
 -----------------------------
 

@@ -12,9 +12,9 @@ per queue and can turn speculative wakeup off. The block is one flat level,
 
 ![Routed layout of the design](runs/layout.png)
 
-Routed layout of commit fec78a3 (core 172.8 x 108.0 um): the rename strip and
-the checkpoint SRAM at the top, the four queue columns, the row of 16 payload
-SRAMs and the issue registers along the south edge.
+Routed layout of the kit-update ECO, commit 8b7250c (core 172.8 x 108.0 um):
+the rename strip and the checkpoint SRAM at the top, the four queue columns,
+the row of 16 payload SRAMs and the issue registers along the south edge.
 
 ## RTL freeze
 
@@ -29,38 +29,50 @@ and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 
 ## Targets and results
 
-The design is not signed off. The whole sign-off run at commit fec78a3 passed
-27 checks and failed one, sdc, on four items: the specification's limits give
-no budget to the two ready ports of the ring links, which the SDC times with
-the ring budget of 4 ns (signoff/pending, runs/signoff.rst). The table gives
-each target against the newest measured figure and the run and commit it
-comes from. Both SRAM views are typical only, so timing, power and drop
-figures that touch them are estimates.
+Both levels are signed off. One `make signoff` in a clean checkout of commit
+8b7250c ended in SIGNOFF PASS for the frozen design (`isq`, 28 checks) and for
+the kit-update ECO (`isq_eco`, 30 checks), and the project's own checks passed
+on both. The release bars were applied to the frozen design at commit d05058a
+(SIGNOFF PASS, runs/signoff.rst).
 
-| target | limit | measured | run, commit |
+The table gives each target for the frozen design (`isq`) and for the
+kit-update ECO (`isq_eco`) against the measured figure. Unless a row names
+another run, the figures come from one `make signoff SIGNOFF_OPTIONS="-j 8
+--record"` in a clean checkout of commit 8b7250c (runs/signoff.rst), which
+also wrote runs/signoff.csv. Both SRAM views are typical only, so timing,
+power and drop figures that touch them are estimates.
+
+| target | limit | frozen design | kit-update ECO |
 |---|---|---|---|
-| dispatched per cycle, workload | at least 4 | 4.00 | bench workload, fec78a3 |
-| issued per cycle, workload | at least 4 | 4.00 | bench workload, fec78a3 |
-| dispatch to issue, ready operands | at most 8 cycles | 6 | bench latency, fec78a3 |
-| single-cycle producer to dependant | 1 cycle | 1 | bench latency, fec78a3 |
-| cells, planned size | about 50,000 | 49,368 at QUEUE_DEPTH 17 | sign-off size, fec78a3 |
-| setup, slow corner, 1.25 ns | slack at least 0 | +75.1 ps (func), +5.45 ns (shift) | whole sign-off, fec78a3 |
-| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +75.1 ps (worst path, `fl_`) | whole sign-off, fec78a3 |
-| hold, fast corner | slack at least 0 | +6.0 ps (func and shift) | whole sign-off, fec78a3 |
-| uncertainty, derates, port budgets | 35/8 ps, 5%, per edge | met; the ring readies have no budget in the limits | whole sign-off, fec78a3 |
-| starting utilization | 48% | 48.08% (57.0% after tree and repair) | floorplan check, fec78a3 |
-| aspect ratio | 1.6:1 | 1.600 (core) | floorplan check, fec78a3 |
-| SLVT share of instances | at most 25% | 10.8% | `make pnr-reports`, fec78a3 |
-| clock skew, `clk`, slow corner | | 43.8 ps over 9,934 registers, insertion 297.6 to 341.4 ps | `make pnr-reports`, fec78a3 |
-| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV) | whole sign-off, fec78a3 |
-| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | whole sign-off, fec78a3 |
-| coverage | 90% lines and branches | 100% and 100% | whole sign-off, fec78a3 |
-| mutants caught | 85% and 70% | 29 of 30, 20 of 20 | whole sign-off, fec78a3 |
-| scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | `make scan-flush`, fec78a3 |
-| no unknown output after reset | none | 0 of 945 samples | `make x-check`, fec78a3 |
-| kit-update ECO | requirement 6 | not started | open |
+| dispatched, issued per cycle, workload | at least 4 | 4.00, 4.00 | same RTL |
+| dispatch to issue, ready operands | at most 8 cycles | 6 | same RTL |
+| single-cycle producer to dependant | 1 cycle | 1 | same RTL |
+| cells, planned size | about 50,000 | 49,368 at QUEUE_DEPTH 17 (size check) | same netlist |
+| setup, SS, 1.25 ns | slack at least 0 | +75.1 ps | +68.4 ps |
+| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +75.1 ps (worst path, `fl_`) | +68.4 ps (raised capacitance) |
+| setup, shift mode, 10 ns | slack at least 0 | +5.45 ns | +5.45 ns |
+| hold, FF | slack at least 0 | +6.0 ps | +10.3 ps |
+| uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) |
+| outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) |
+| starting utilization | 48% | 48.08% | 57.03% (57.01% before) after the ECO |
+| aspect ratio | 1.6:1 | 1.600 (core) | unchanged |
+| SLVT share of instances | at most 25% | 10.8% | 10.7% |
+| clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.6 ps, insertion 301.7 to 347.3 ps |
+| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
+| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass |
+| DRC windows checked | whole die | 189 of 216 (runs/drc.rst) | 44 of 216 |
+| coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL |
+| scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush |
+| no unknown output after reset | none | 0 of 945 samples | same RTL |
+| banned instances | none | 315 before the ECO | 0 (315 replaced by xp5 cells) |
+| changed instances beyond replacements | at most 5% | | 0.46% (287 of 62,301); all changes 0.99% |
+| macros and pins moved | none | | none (frozen pins, pin order, placement) |
+| hand-off views | equal to the rebuilt ones | | LEF, 3 Liberty, pin order equal |
 
-Runs and their records are in [runs/](runs/README.rst).
+Runs and their records are in [runs/](runs/README.rst): the sign-off runs in
+runs/signoff.rst, the ECO in runs/kit_update.rst, the DRC windows in
+runs/drc.rst. The views handed to core integration are described in
+doc/integration.rst.
 
 ## Status
 
@@ -70,24 +82,38 @@ Closed:
   for the cases of the second design review (R13 to R18).
 - Self-checking testbench with a cycle reference model, twelve runs, with
   directed cases for every finding of both reviews; coverage 100% of lines
-  and branches, mutants 29 of 30 and 20 of 20. The one survivor changes the
-  flush compare only for an entry whose `rob_id` equals the branch's in its
-  low eight bits, which legal traffic never presents.
+  and branches, mutants 29 of 30 and 20 of 20.
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, power grid, scan swap and stitch, clock tree, routing, fill and GDS.
-- Static IR drop, 1.56% with the grid over the SRAM row (runs/ir.rst).
-- Whole sign-off run in both modes at every corner (runs/signoff.rst): 27
-  checks pass.
-- The project's own checks: floorplan and scan targets, scan shift through
-  every chain, four-state X check, SLVT share, skew and insertion delay.
+- Sign-off of the frozen design: SIGNOFF PASS in the clean-checkout run, and
+  in a release run at commit d05058a (runs/signoff.rst).
+- Kit-update ECO: the banned cells and the raised capacitance derived from the
+  installed kit, all 315 banned instances replaced, 0.46% of instances changed
+  beyond them, no macro or pin moved, +68.4 ps setup and +10.3 ps hold at the
+  raised capacitance, SIGNOFF PASS (runs/kit_update.rst).
+- Hand-off views built from the ECO by `make handoff`; the LEF, the three
+  Liberty models and the pin order are committed in `views/` and pass
+  sign-off's `rebuilt` check (doc/integration.rst).
+- The project's own checks on both levels: floorplan and scan targets, scan
+  shift through every chain, four-state X check, SLVT share, skew and
+  insertion delay, equivalence of the final netlists, the ECO's limits.
 
 Open:
-- sdc: the limits of the specification give `ring_in_ready` (an output) and
-  `ring_out_ready` (an input) no budget, because they cover `ring_in_` as
-  inputs and `ring_out_` as outputs only. The SDC gives both the ring budget.
-  The limits cannot be changed here, so the four items stay in
-  signoff/pending.
-- The kit-update ECO and the hand-off views.
+- DRC windows: sign-off checks 44 of the die's 216 windows a run. Runs with
+  further seeds have checked 189 windows of the frozen layout, all
+  clean; the rest, mostly over the SRAM row, and the ECO's windows beyond its
+  own run's 44 are not yet checked (runs/drc.rst).
+- One mutant survives (`byte_differ` stuck at 1 in `isq_age_compare`, in an
+  entry's flush compare). It changes the result only for an entry whose
+  `rob_id` equals the flushed branch's in its low eight bits. The branch has
+  left its queue when the flush arrives, and two micro-ops in flight never
+  share those bits, so no legal sequence reaches it.
+- 40 compare points of sign-off's netlist-to-RTL check (the credit counters)
+  rest on 20,000 random cycles, not on a proof.
+- The SRAM views are typical only, so every figure through them is an
+  estimate.
+- The testbench never reuses at once the tag of a younger micro-op shown on
+  `iss_` in the flush cycle.
 
 ## Use
 
@@ -99,9 +125,13 @@ It runs `make ci`: sign-off's lock, design and bench checks, mutants, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 equivalence of the placed netlist with the RTL, sign-off's early run on the
-placed design and the floorplan and scan check. Other targets: `make synth`,
-`make pnr-place`, `make pnr-report`, `make scan-flush`, `make x-check`,
-`make signoff`.
+placed design and the floorplan and scan check, and the kit-update script on
+its bad inputs. Other targets: `make synth`, `make pnr-place`, `make
+pnr-report`, `make scan-flush`, `make x-check`, `make kit-update`, `make eco`,
+`make eco-check`, `make handoff`, `make handoff-views` and `make signoff`,
+which rebuilds both levels from a clean checkout and runs the sign-off and the
+project's own checks on each. A stage is redone when the content of its inputs
+changes (tools/README.rst).
 
 The project needs the installed `signoff` command (the sign-off), the four
 design tools named in [tools/README.rst](tools/README.rst),
@@ -122,5 +152,7 @@ files.
 | `tools/` | everything that names the design tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `eco/` | the kit-update ECO on the frozen database |
+| `views/` | hand-off views: LEF, Liberty at SS, TT and FF, pin order (generated) |
+| `doc/` | specification, interface, design review, integration |
 | `runs/` | run table and records |
