@@ -54,7 +54,7 @@ power and drop figures that touch them are estimates.
 | hold, FF | slack at least 0 | +6.0 ps | +10.3 ps |
 | uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) |
 | outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) |
-| starting utilization | 48% | 48.08% | 57.03% (57.01% before) after the ECO |
+| starting utilization | 48% | 48.08% at the start, 57.01% final | 57.03% final |
 | aspect ratio | 1.6:1 | 1.600 (core) | unchanged |
 | SLVT share of instances | at most 25% | 10.8% | 10.7% |
 | clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.6 ps, insertion 301.7 to 347.3 ps |
