@@ -60,7 +60,7 @@ power and drop figures that touch them are estimates.
 | clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.6 ps, insertion 301.7 to 347.3 ps |
 | static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
 | routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass |
-| DRC windows checked | whole die | 189 of 216 (runs/drc.rst) | 44 of 216 |
+| DRC windows checked | whole die | 192 of 216 (runs/drc.rst) | 44 of 216 |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL |
 | scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush |
 | no unknown output after reset | none | 0 of 945 samples | same RTL |
@@ -100,7 +100,7 @@ Closed:
 
 Open:
 - DRC windows: sign-off checks 44 of the die's 216 windows a run. Runs with
-  further seeds have checked 189 windows of the frozen layout, all
+  further seeds have checked 192 windows of the frozen layout, all
   clean; the rest, mostly over the SRAM row, and the ECO's windows beyond its
   own run's 44 are not yet checked (runs/drc.rst).
 - One mutant survives (`byte_differ` stuck at 1 in `isq_age_compare`, in an
