@@ -27,6 +27,7 @@ release     d05058a sign-off     +75.1     0         +6.0     0          0     4
 eco-trial   (work)  ECO          +68.4     0         +10.3    0          0     8,898.8 um2      ``kit_update.rst``
 clean-isq   8b7250c sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
 clean-eco   8b7250c ECO sign-off +68.4     0         +10.3    0          0     8,898.8 um2      ``kit_update.rst``
+release-eco 816a612 sign-off     +68.4     0         +10.3    0          0     8,898.8 um2      ``signoff.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was

@@ -7,6 +7,18 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release run of the ECO
+----------------------
+
+After the clean-checkout run, ``signoff run signoff/isq_eco.toml --release -j
+8`` on the same build, with the figures that run had recorded (the
+``signoff.csv`` of commit 816a612), took 65 minutes and ended::
+
+    SIGNOFF PASS isq_eco: 31 passed; not applicable: antenna, levels, faults
+
+``record`` passed against the recorded figures. With the release run of the
+frozen design at d05058a, both levels pass the release bars.
+
 Clean checkout at commit 8b7250c, both levels
 ----------------------------------------------
 

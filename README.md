@@ -32,8 +32,11 @@ and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 Both levels are signed off. One `make signoff` in a clean checkout of commit
 8b7250c ended in SIGNOFF PASS for the frozen design (`isq`, 28 checks) and for
 the kit-update ECO (`isq_eco`, 30 checks), and the project's own checks passed
-on both. The release bars were applied to the frozen design at commit d05058a
-(SIGNOFF PASS, runs/signoff.rst).
+on both. The release bars pass on both levels: `signoff run --release` gave SIGNOFF
+PASS for `isq` at commit d05058a and for `isq_eco` on the clean-checkout build
+of 8b7250c with the figures recorded in runs/signoff.csv (31 checks, record
+included). Release 1.0 is not marked yet, because 24 of the 216 DRC windows
+are still to be checked (runs/drc.rst).
 
 The table gives each target for the frozen design (`isq`) and for the
 kit-update ECO (`isq_eco`) against the measured figure. Unless a row names
