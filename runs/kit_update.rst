@@ -96,6 +96,7 @@ changed beyond the replacements                                    287, 0.46%
 macros and pins moved                                              0
 static drop, VSS and VDD           1.56%, 1.13%                    1.56%, 1.13%
 router markers, drc, lvs           0, pass, pass                   0, pass, pass
+DRC windows clean (``drc.rst``)    216 of 216                      216 of 216
 cell area                          8,895.8 um2                     8,898.8 um2
 power, workload (TT)               120.9 mW                        121.2 mW
 SLVT share of instances            10.8%                           10.7%

@@ -35,8 +35,12 @@ the kit-update ECO (`isq_eco`, 30 checks), and the project's own checks passed
 on both. The release bars pass on both levels: `signoff run --release` gave SIGNOFF
 PASS for `isq` at commit d05058a and for `isq_eco` on the clean-checkout build
 of 8b7250c with the figures recorded in runs/signoff.csv (31 checks, record
-included). Release 1.0 is not marked yet, because 24 of the 216 DRC windows
-are still to be checked (runs/drc.rst).
+included). Every DRC window of both layouts is checked and clean: 212 of the
+216 windows of the frozen layout and 198 of the ECO's by sign-off runs with
+further seeds, and the rest by `make drc-rest`, the flow's deck on a clip of
+each window (runs/drc.rst). Later commits change no input of either layout or
+of the sign-off configurations: they add records, documents, the DRC scripts
+and CI targets.
 
 The table gives each target for the frozen design (`isq`) and for the
 kit-update ECO (`isq_eco`) against the measured figure. Unless a row names
@@ -63,7 +67,7 @@ power and drop figures that touch them are estimates.
 | clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.6 ps, insertion 301.7 to 347.3 ps |
 | static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
 | routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass |
-| DRC windows checked | whole die | 192 of 216 (runs/drc.rst) | 44 of 216 |
+| DRC windows checked | whole die | 216: 212 by sign-off (31 runs), 4 by `make drc-rest` (runs/drc.rst) | 216: 198 by sign-off (14 runs), 18 by `make drc-rest` |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL |
 | scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush |
 | no unknown output after reset | none | 0 of 945 samples | same RTL |
@@ -100,12 +104,15 @@ Closed:
 - The project's own checks on both levels: floorplan and scan targets, scan
   shift through every chain, four-state X check, SLVT share, skew and
   insertion delay, equivalence of the final netlists, the ECO's limits.
+- DRC over the whole die of both layouts: sign-off's runs with further seeds,
+  and the windows that their draws leave out by `make drc-rest`, all clean
+  (runs/drc.rst).
 
 Open:
-- DRC windows: sign-off checks 44 of the die's 216 windows a run. Runs with
-  further seeds have checked 192 windows of the frozen layout, all
-  clean; the rest, mostly over the SRAM row, and the ECO's windows beyond its
-  own run's 44 are not yet checked (runs/drc.rst).
+- DRC: the SRAMs have no layout in the GDS. Sign-off checks their LEF pins in
+  the windows it draws, but the flow's deck on the clips of `make drc-rest`
+  sees no SRAM pin, so in those 4 windows of the frozen layout and 18 of the
+  ECO, spacing to the SRAMs' pins rests on the router's own check (0 markers).
 - One mutant survives (`byte_differ` stuck at 1 in `isq_age_compare`, in an
   entry's flush compare). It changes the result only for an entry whose
   `rob_id` equals the flushed branch's in its low eight bits. The branch has
@@ -128,12 +135,13 @@ It runs `make ci`: sign-off's lock, design and bench checks, mutants, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 equivalence of the placed netlist with the RTL, sign-off's early run on the
-placed design and the floorplan and scan check, and the kit-update script on
-its bad inputs. Other targets: `make synth`, `make pnr-place`, `make
+placed design and the floorplan and scan check, and the kit-update and
+DRC-window scripts on their bad inputs. Other targets: `make synth`, `make pnr-place`, `make
 pnr-report`, `make scan-flush`, `make x-check`, `make kit-update`, `make eco`,
-`make eco-check`, `make handoff`, `make handoff-views` and `make signoff`,
-which rebuilds both levels from a clean checkout and runs the sign-off and the
-project's own checks on each. A stage is redone when the content of its inputs
+`make eco-check`, `make handoff`, `make handoff-views`, `make drc-rest` (the
+DRC windows that sign-off's runs left out) and `make signoff`, which rebuilds
+both levels from a clean checkout and runs the sign-off and the project's own
+checks on each, the DRC of the windows left out last. A stage is redone when the content of its inputs
 changes (tools/README.rst).
 
 The project needs the installed `signoff` command (the sign-off), the four
