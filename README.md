@@ -27,6 +27,16 @@ from the frozen netlist (7,239.8 um2 of cells and 1,696.0 um2 of macros at 48%
 and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 (18,662.4 um2, 400 rows of 3,200 sites), set in `flow/config.mk`.
 
+## Release 1.0
+
+Release 1.0 is commit 8ec3cf1 (git tag `1.0`): the frozen design and its
+kit-update ECO, both signed off, with the hand-off views in `views/` and their
+reference in doc/integration.rst. Its figures come from the clean-checkout
+`make signoff` at 8b7250c; 8ec3cf1 keeps that commit's layouts, sign-off
+configurations and views unchanged. `make signoff` has since gained a last
+step, `make drc-rest`, which ran at fef9fdc on a build whose layouts equal that
+run's, and has not yet run in a clean checkout.
+
 ## Targets and results
 
 Both levels are signed off. One `make signoff` in a clean checkout of commit
