@@ -49,10 +49,10 @@ DFT_STAMPS := $(DFT_DIR)/stamps
 DFT_X_NAME := $(if $(DFT_NETLIST),x_check_$(basename $(notdir $(DFT_NETLIST))),x_check_rtl)
 
 STAMP_ARGUMENTS += --stamp $(STAMP_DIR)/simulator.stamp --command 'poppy --version' \
-  --stamp $(DFT_STAMPS)/scan_flush.stamp $(DFT_MACROS) $(DFT_ROOT)/tests/scan/scan_flush_tb.sv \
+  --stamp $(DFT_STAMPS)/scan_flush.stamp $(DFT_ROOT)/tools/dft.mk $(DFT_MACROS) $(DFT_ROOT)/tests/scan/scan_flush_tb.sv \
     $(DFT_ROOT)/scripts/scan_chains.py --setting 'NETLIST=$(SCAN_NETLIST)' --setting 'DFT_SEED=$(DFT_SEED)' \
   --stamp $(DFT_STAMPS)/$(DFT_X_NAME).stamp $(if $(DFT_NETLIST),,$(addprefix $(DFT_ROOT)/,$(DFT_RTL)) $(DFT_RTL_CELLS)) \
-    $(DFT_MACROS) $(DFT_ROOT)/tests/scan/x_check_tb.sv --setting 'NETLIST=$(DFT_NETLIST)' --setting 'DFT_SEED=$(DFT_SEED)'
+    $(DFT_ROOT)/tools/dft.mk $(DFT_MACROS) $(DFT_ROOT)/tests/scan/x_check_tb.sv --setting 'NETLIST=$(DFT_NETLIST)' --setting 'DFT_SEED=$(DFT_SEED)'
 
 # chains of netlist $(1) traced into folder $(2)
 dft_chains = { mkdir -p $(2) && \

@@ -52,8 +52,8 @@ STAMP_ARGUMENTS += --stamp $(STAMP_DIR)/router.stamp --command '$(PNR_EXE) -vers
 # the flow is no checkout, so its make files and scripts are taken whole
 STAMP_ARGUMENTS += --stamp $(STAMP_DIR)/flow.stamp $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util
 
-# results may depend on the thread count
-STAMP_ARGUMENTS += --stamp $(PNR_STAMPS)/settings.stamp --setting 'PNR_CORES=$(PNR_CORES)' \
+# results may depend on the thread count, and on the recipes of this file
+STAMP_ARGUMENTS += --stamp $(PNR_STAMPS)/settings.stamp tools/pnr.mk --setting 'PNR_CORES=$(PNR_CORES)' \
   --setting 'DONT_USE_CELLS=$(PNR_DONT_USE)'
 
 PNR_FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl

@@ -24,7 +24,8 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 # the netlist is the same at any thread count, so SYNTH_THREADS is left out
 SYNTH_STAMPS := $(SYNTH_DIR)/stamps
 
-SYNTH_STAMP_INPUTS := $(SYNTH_INPUTS) $(SIGNOFF_SDC) --setting 'SYNTH_VT=$(SYNTH_VT)' \
+# the recipes below count as inputs too
+SYNTH_STAMP_INPUTS := $(SYNTH_INPUTS) $(SIGNOFF_SDC) $(SYNTH_ROOT)/tools/synth.mk --setting 'SYNTH_VT=$(SYNTH_VT)' \
   --setting 'SYNTH_EFFORT=$(SYNTH_EFFORT)' --setting 'QUEUE_DEPTH=$(QUEUE_DEPTH)'
 
 STAMP_ARGUMENTS += --stamp $(STAMP_DIR)/synthesis-tool.stamp --command 'gatesyn --version' \
@@ -92,7 +93,7 @@ EQCHECK_PASSED := build/eqcheck/$(EQCHECK_NAME)/passed
 
 STAMP_ARGUMENTS += --stamp $(STAMP_DIR)/equivalence-tool.stamp --command 'eqcheck --version' \
   --stamp $(EQCHECK_STAMP) $(addprefix $(SYNTH_ROOT)/,$(SYNTH_SOURCES)) $(SYNTH_ROOT)/design.json \
-    $(SYNTH_ROOT)/tools/eqcheck --setting 'NETLIST=$(NETLIST)' --setting 'QUEUE_DEPTH=$(QUEUE_DEPTH)' \
+    $(SYNTH_ROOT)/tools/eqcheck $(SYNTH_ROOT)/tools/synth.mk --setting 'NETLIST=$(NETLIST)' --setting 'QUEUE_DEPTH=$(QUEUE_DEPTH)' \
     --setting 'SCAN=$(SCAN)' --setting 'SYNTH_HIERARCHY=$(SYNTH_HIERARCHY)'
 
 equivalence: $(EQCHECK_PASSED)
