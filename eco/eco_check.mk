@@ -3,7 +3,7 @@ ECO_CASES ?= build/eco_cases
 ECO_CHANGE_LIMIT ?= 5
 
 # banned cells and raised wire capacitance, derived from the installed kit
-STAMP_ARGUMENTS += --stamp $(ECO_KIT_DIR)/stamps/kit.stamp scripts/kit_update.py
+STAMP_ARGUMENTS += --stamp $(ECO_KIT_DIR)/stamps/kit.stamp scripts/kit_update.py eco/eco_check.mk
 
 $(ECO_KIT_FILES) &: $(ECO_KIT_DIR)/stamps/kit.stamp $(STAMP_DIR)/platform.stamp
 	mkdir -p $(ECO_KIT_DIR)
