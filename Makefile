@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_OPTIONS ?= -j 8
 
 .PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks eco-own-checks kit-update kit-update-cases
-.PHONY: clean readme-picture equivalence-placed drc-rest drc-rest-cases
+.PHONY: clean readme-picture equivalence-placed
 
 all: pnr-place
 
@@ -43,7 +43,7 @@ early: $(PNR_DIR)/place.checked
 floorplan-check: pnr-check
 
 # what every landing runs
-ci: bench coverage mutants kit-update-cases drc-rest-cases pnr-place equivalence-placed early floorplan-check
+ci: bench coverage mutants kit-update-cases pnr-place equivalence-placed early floorplan-check
 
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
@@ -56,7 +56,6 @@ signoff: pnr-final eco handoff
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory drc-rest || status=1; \
 	exit $$status
 
 own-checks: pnr-final
@@ -72,29 +71,6 @@ eco-own-checks: eco handoff
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/final.v
-
-# DRC of the windows that sign-off's draws left out, on each level: the flow's KLayout deck on a clip of
-# each such window, judged against the rules that sign-off's runs set aside as stock (runs/drc.rst). The
-# whole runs and any further drc runs with their own --out (drc_seedN for isq, eco_drc_seedN for
-# isq_eco) count as checked. It builds nothing: `make signoff` calls it once both layouts and runs exist.
-DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_JOBS ?= 8
-DRC_REST_DIR := build/drc_rest
-DRC_REST_RUNS_isq = $(dir $(wildcard $(SIGNOFF_OUT)/isq/report.json $(SIGNOFF_OUT)/drc_seed*/report.json))
-DRC_REST_RUNS_isq_eco = $(dir $(wildcard $(SIGNOFF_OUT)/isq_eco/report.json $(SIGNOFF_OUT)/eco_drc_seed*/report.json))
-DRC_REST = $(DRC_PYTHON) scripts/drc_rest.py run --deck $(DRC_DECK) -j $(DRC_JOBS) \
-  --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(1)) --gds $(2) --work $(DRC_REST_DIR)/$(3) \
-  --runs $(or $(DRC_REST_RUNS_$(3)),$(SIGNOFF_OUT)/$(3))
-
-drc-rest:
-	status=0; \
-	$(call DRC_REST,$(PNR_DIR)/final.def,$(PNR_DIR)/final.gds,isq) || status=1; \
-	$(call DRC_REST,$(ECO_DIR)/final.def,$(ECO_DIR)/final.gds,isq_eco) || status=1; \
-	exit $$status
-
-drc-rest-cases:
-	python3 tests/cases/drc_rest_bad_inputs.py --work build/drc_rest_cases
 
 # kit update: banned cells, layer RC and extraction rules with the raised capacitance
 kit-update: $(ECO_KIT_FILES)

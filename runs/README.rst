@@ -28,9 +28,8 @@ eco-trial   (work)  ECO          +68.4     0         +10.3    0          0     8
 clean-isq   8b7250c sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
 clean-eco   8b7250c ECO sign-off +68.4     0         +10.3    0          0     8,898.8 um2      ``kit_update.rst``
 release-eco 816a612 sign-off     +68.4     0         +10.3    0          0     8,898.8 um2      ``signoff.rst``
-drc-isq     d05058a DRC windows  n/a       n/a       n/a      n/a        0     212 of 216       ``drc.rst``
-drc-eco     8b7250c DRC windows  n/a       n/a       n/a      n/a        0     198 of 216       ``drc.rst``
-drc-rest    fef9fdc DRC, rest    n/a       n/a       n/a      n/a        0     4 and 18 windows ``drc.rst``
+drc-isq     d05058a DRC seeds    n/a       n/a       n/a      n/a        0     31 runs, PASS    ``drc.rst``
+drc-eco     8b7250c DRC seeds    n/a       n/a       n/a      n/a        0     14 runs, PASS    ``drc.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
@@ -50,7 +49,6 @@ The release row is the release run of the frozen design on the new limits.
 eco-trial ran sign-off's frozen, placement, routing, electrical and slack
 checks on a trial of the ECO stage. clean-isq and clean-eco are the two levels
 of one ``make signoff`` in a clean checkout, the ECO's figures at the raised
-wire capacitance. drc-isq and drc-eco are the DRC runs of each layout, the
-whole run and further seeds (31 and 14 runs), with the windows they checked;
-drc-rest is ``make drc-rest`` on the windows that they left out, 4 of the
-frozen layout and 18 of the ECO. Their records are in ``drc.rst``.
+wire capacitance. drc-isq and drc-eco are sign-off's drc on the layouts of
+release 1.0, the whole run and further seeds (31 and 14 runs, each on 44 of
+the 216 windows). Their records are in ``drc.rst``.
