@@ -8,6 +8,10 @@ ECO_REPLACE_RESERVE ?= 20
 ECO_SETUP_MARGIN    ?= 10
 ECO_HOLD_MARGIN     ?= 0
 
+# the router's hold repair also pads endpoints that already meet the margin (RSZ-9495: 334 endpoints and 193
+# buffers on this database, with no endpoint missing hold); the kit update calls for repairs of misses only
+ECO_HOLD_OPTIONS ?= -hold_missed_only
+
 ECO_ABS := $(abspath $(ECO_DIR))
 ECO_KIT_FILES := $(addprefix $(ECO_KIT_DIR)/,banned_cells.txt dont_use.tcl layer_rc.tcl rcx_patterns.rules)
 ECO_SCRIPTS := eco/eco.tcl eco/procedures.tcl eco/replace.tcl flow/parasitics.tcl tools/eco.mk
@@ -15,7 +19,7 @@ ECO_STAMP := $(ECO_DIR)/stamps/eco.stamp
 
 STAMP_ARGUMENTS += --stamp $(ECO_STAMP) $(ECO_SCRIPTS) --setting 'ECO_THREADS=$(ECO_THREADS)' \
   --setting 'ECO_REPLACE_RESERVE=$(ECO_REPLACE_RESERVE)' --setting 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' \
-  --setting 'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
+  --setting 'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' --setting 'ECO_HOLD_OPTIONS=$(ECO_HOLD_OPTIONS)'
 
 # the flow of tools/pnr.mk with its own folders and thread count; later assignments win
 ECO_FLOW = $(PNR_FLOW) \
@@ -37,7 +41,7 @@ $(ECO_DIR)/eco.odb: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.sdc $(ECO_KIT_FILE
 	  ECO_START_ODB=$(PNR_ABS)/6_final.odb ECO_START_SDC=$(PNR_ABS)/6_final.sdc \
 	  ECO_KIT_DIR=$(abspath $(ECO_KIT_DIR)) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_REPLACE_RESERVE=$(ECO_REPLACE_RESERVE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' > /dev/null \
 	  || { grep -E '^eco|ERROR' $(ECO_DIR)/logs/eco.log | tail -n 20; exit 1; }
 	grep '^eco' $(ECO_DIR)/logs/eco.log
 	test -s $@
