@@ -43,7 +43,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $kit_dir/dont_use.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_remap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_remap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_remap {*}$::env(ECO_HOLD_OPTIONS)
 report_stage repaired
 
 # only new and changed cells are legalized; the rest stay where they are
