@@ -49,6 +49,7 @@ package isq_model_pkg;
     int          alu_id [4];
     logic [1:0]  load_valid;
     logic [15:0] load_tag;
+    int          load_id [2];
     logic        spec_on;
     logic [1:0]  cancel;
   } events_t;
@@ -61,6 +62,7 @@ package isq_model_pkg;
     uop_desc_t   slot [4];
     logic [1:0]  ld_valid;
     logic [15:0] ld_tag;
+    int          ld_id [2];
     logic [1:0]  ld_cancel;
     logic        fl_valid;
     logic        fl_all;
@@ -91,8 +93,10 @@ package isq_model_pkg;
     int outstanding [4];
     int removed_prev [4];
 
-    // broadcasts of removed micro-ops taken out of the dispatch history
+    // broadcasts and load tags of removed micro-ops taken out of the dispatch history
     int voided;
+    int voided_issued;
+    int voided_loads;
     bit selftest_stale_broadcast;
 
     // flag free list bookkeeping by writer identity
@@ -123,6 +127,8 @@ package isq_model_pkg;
       phase = 0;
       copy_index = 0;
       voided = 0;
+      voided_issued = 0;
+      voided_loads = 0;
       selftest_stale_broadcast = 0;
       reset_state();
     endfunction
@@ -314,6 +320,7 @@ package isq_model_pkg;
       end
       ev.load_valid = in.ld_valid;
       ev.load_tag = in.ld_tag;
+      ev.load_id = in.ld_id;
       ev.spec_on = spec_on;
       ev.cancel = in.ld_cancel;
 
@@ -350,20 +357,34 @@ package isq_model_pkg;
         for (int i = 0; i < queue[k].size(); i++) queue[k][i] = wake(queue[k][i], ev, flag_ids);
       foreach (flag_ids[i]) flag_pending.delete(flag_ids[i]);
 
-      // Rename may give the tag of a removed micro-op to a new producer at once, so the
-      // broadcasts of removed micro-ops leave the history that later groups see.
+      // Rename may give the tag of a removed micro-op, a load included, to a new producer at
+      // once, so the broadcasts and load tags of removed micro-ops leave the history that later
+      // groups see. A full flush drops every load tag, since rename presents as ready any
+      // source whose load tag came in F or before.
       if (in.fl_valid && !selftest_stale_broadcast) begin
         for (int k = 0; k < PORTS; k++)
           if (ev.alu_valid[k] && (in.fl_all || ev.alu_id[k] > in.fl_cut)) begin
             ev.alu_valid[k] = 0;
             voided++;
+            if (ev.alu_id[k] == out_issue[k]) voided_issued++;
           end
-        foreach (history[h])
+        for (int j = 0; j < LOAD_PORTS; j++)
+          if (ev.load_valid[j] && (in.fl_all || ev.load_id[j] > in.fl_cut)) begin
+            ev.load_valid[j] = 0;
+            voided_loads++;
+          end
+        foreach (history[h]) begin
           for (int k = 0; k < PORTS; k++)
             if (history[h].alu_valid[k] && (in.fl_all || history[h].alu_id[k] > in.fl_cut)) begin
               history[h].alu_valid[k] = 0;
               if (history[h].cycle >= cycle - 1) voided++;
             end
+          for (int j = 0; j < LOAD_PORTS; j++)
+            if (history[h].load_valid[j] && (in.fl_all || history[h].load_id[j] > in.fl_cut)) begin
+              history[h].load_valid[j] = 0;
+              voided_loads++;
+            end
+        end
       end
 
       // group accepted in this cycle

@@ -12,6 +12,9 @@ module isq_tb;
   localparam int  NEVER = 1 << 30;
   localparam int  MAX_CANDIDATES = 400;
   localparam int  REUSE_ROUNDS = 20;
+  localparam int  ISSUE_REUSE_ROUNDS = 8;
+  localparam int  LOAD_REUSE_ROUNDS = 24;
+  localparam int  REUSE_END = 64 + REUSE_ROUNDS + ISSUE_REUSE_ROUNDS + LOAD_REUSE_ROUNDS;
 
   real  period_ns;
   logic clk;
@@ -418,6 +421,8 @@ module isq_tb;
   int  stat_pair_cancels;
   int  stat_ring_after_reset;
   int  stat_reuse_rounds;
+  int  stat_issue_reuse_rounds;
+  int  stat_load_reuse_rounds;
   int  stat_held;
   int  stat_held_max;
 
@@ -431,6 +436,7 @@ module isq_tb;
   int          pair_cancel_queue [$];
   int          spec_off_at;
   bit          spec_write_ring;
+  logic [15:0] spec_write_data;
   int          audit_start;
   int          ring_stop_edge;
   int          toggle_start;
@@ -634,6 +640,26 @@ module isq_tb;
     return 0;
   endfunction
 
+  // The tag of a micro-op or load that a flush removed goes to a new producer with no pause.
+  int load_tag_like [int];
+
+  function automatic int reuse_tag(int like, int owner);
+    int other;
+    int tag;
+    if (!label_id.exists(like)) return -1;
+    other = label_id[like];
+    tag = -1;
+    if (loads.exists(other)) begin
+      if (loads[other].removed) tag = loads[other].tag;
+    end else if (uops[other].removed && uops[other].dst_valid) tag = uops[other].dst;
+    if (tag < 0 || tag_owner[tag] >= 0 || tag_refs[tag] != 0) return -1;
+    tag_owner[tag] = owner;
+    tag_ready_at[tag] = NEVER;
+    tag_cool[tag] = NEVER;
+    stat_tag_reuse++;
+    return tag;
+  endfunction
+
   // a tag with no producer in flight
   function automatic int arch_tag();
     int tag;
@@ -768,7 +794,9 @@ module isq_tb;
   function automatic int new_load(int label);
     load_t l;
     int tag;
-    tag = alloc_tag(next_id);
+    tag = -1;
+    if (label >= 0 && load_tag_like.exists(label)) tag = reuse_tag(load_tag_like[label], next_id);
+    if (tag < 0) tag = alloc_tag(next_id);
     if (tag < 0) return -1;
     l.id = next_id++;
     l.rob = next_rob;
@@ -890,18 +918,7 @@ module isq_tb;
     if (u.dst_valid) begin
       int tag;
       tag = -1;
-      // a planned micro-op may take the tag of one that a flush removed, with no pause
-      if (planned && p.dst_like >= 0 && label_id.exists(p.dst_like)) begin
-        int other;
-        other = label_id[p.dst_like];
-        if (uops[other].removed && uops[other].dst_valid && tag_owner[uops[other].dst] < 0 && tag_refs[uops[other].dst] == 0) begin
-          tag = uops[other].dst;
-          tag_owner[tag] = u.id;
-          tag_ready_at[tag] = NEVER;
-          tag_cool[tag] = NEVER;
-          stat_tag_reuse++;
-        end
-      end
+      if (planned && p.dst_like >= 0) tag = reuse_tag(p.dst_like, u.id);
       if (tag < 0) tag = alloc_tag(u.id);
       if (tag < 0) begin
         fail("testbench ran out of integer tags");
@@ -1136,6 +1153,7 @@ module isq_tb;
 
   logic [1:0]  cur_ld_valid;
   logic [15:0] cur_ld_tag;
+  int          cur_ld_id [2];
   logic [1:0]  cur_ld_cancel;
 
   function automatic void gen_loads();
@@ -1174,9 +1192,10 @@ module isq_tb;
       if (ok && !loads[id].done) begin
         loads[id].done = 1;
         loads[id].ready_at = cycle + 1;
-        tag_ready_at[loads[id].tag] = cycle + 1;
+        if (tag_owner[loads[id].tag] == id) tag_ready_at[loads[id].tag] = cycle + 1;
       end
-      if (loads[id].done) tag_cool[loads[id].tag] = cycle + 8;
+      // the tag of a removed load may already belong to a new producer
+      if (loads[id].done && tag_owner[loads[id].tag] == id) tag_cool[loads[id].tag] = cycle + 8;
       else if (loads[id].label < 0) loads[id].next_present = cycle + (chance(p_replay_now) ? 0 : range(1, 6));
     end
     for (int i = load_pending.size() - 1; i >= 0; i--)
@@ -1206,6 +1225,7 @@ module isq_tb;
     end
     for (int j = 0; j < 2; j++) begin
       port_load_prev[j] = chosen[j];
+      cur_ld_id[j] = chosen[j];
       if (chosen[j] >= 0) begin
         int id;
         id = chosen[j];
@@ -1340,10 +1360,8 @@ module isq_tb;
       end
       if (rob[i].is_load) begin
         loads[rob[i].id].removed = 1;
-        if (!loads[rob[i].id].done) begin
-          tag_owner[loads[rob[i].id].tag] = -1;
-          tag_cool[loads[rob[i].id].tag] = cycle + 9;
-        end
+        if (tag_owner[loads[rob[i].id].tag] == rob[i].id) tag_owner[loads[rob[i].id].tag] = -1;
+        if (!loads[rob[i].id].done) tag_cool[loads[rob[i].id].tag] = cycle + 9;
       end else begin
         int id;
         id = rob[i].id;
@@ -1358,6 +1376,10 @@ module isq_tb;
             tag_owner[uops[id].dst] = -1;
             tag_cool[uops[id].dst] = cycle + 8;
           end
+        end else begin
+          // on iss_ in F or before, yet removed all the same
+          uops[id].removed = 1;
+          if (uops[id].dst_valid && tag_owner[uops[id].dst] == id) tag_owner[uops[id].dst] = -1;
         end
       end
     end
@@ -1574,6 +1596,7 @@ module isq_tb;
     for (int k = 0; k < 4; k++) in.slot[k] = group_desc[k];
     in.ld_valid = cur_ld_valid;
     in.ld_tag = cur_ld_tag;
+    in.ld_id = cur_ld_id;
     in.ld_cancel = cur_ld_cancel;
     in.fl_valid = cur_fl_valid;
     in.fl_all = cur_fl_all;
@@ -2069,8 +2092,8 @@ module isq_tb;
       "reset_ring": script_reset_ring_side();
       "reset_core": if (ring_edge % 7 == 3) ring_read_at(ring_edge, 8'h40 + 8'(rnd(6)));
       "random": script_random_ring();
-      "cancel": if (spec_write_ring) begin
-        ring_write(ring_edge + 1, 8'h44, 16'h0000);
+      "cancel", "flush": if (spec_write_ring) begin
+        ring_write(ring_edge + 1, 8'h44, spec_write_data);
         spec_write_ring = 0;
       end
       default: ;
@@ -2329,6 +2352,8 @@ module isq_tb;
   // the delay line of each port, with rob_id placed so that the flush compare meets every wrap case
   int sweep_index;
   int sweep_next;
+  int reuse_kind;
+  bit reuse_spec_off;
 
   function automatic void script_flush();
     int n;
@@ -2340,21 +2365,35 @@ module isq_tb;
     int at;
     int target;
     int removed [6];
-    if (cycle < core_release_cycle + 6 || sweep_index > 64 + REUSE_ROUNDS) return;
+    if (cycle < core_release_cycle + 6 || sweep_index > REUSE_END) return;
     if (cycle == core_release_cycle + 6 && sweep_index == 0) begin
       set_profile("quiet");
       sweep_next = cycle;
     end
     if (cycle < sweep_next || rob.size() > 0 || plan.size() > 0 || plan_flushes.size() > 0) return;
-    if (sweep_index >= 64 && sweep_index < 64 + REUSE_ROUNDS) begin
-      plan_reuse(sweep_index - 64);
-      sweep_index++;
-      return;
-    end
-    if (sweep_index == 64 + REUSE_ROUNDS) begin
+    if (sweep_index >= 64) begin
+      int round;
       check_reuse();
-      set_profile("flush");
-      stop_cycle = cycle + 2500;
+      round = sweep_index - 64;
+      if (round < REUSE_ROUNDS) plan_reuse(round);
+      else if (round < REUSE_ROUNDS + ISSUE_REUSE_ROUNDS) plan_issue_reuse(round - REUSE_ROUNDS);
+      else if (sweep_index < REUSE_END) begin
+        round -= REUSE_ROUNDS + ISSUE_REUSE_ROUNDS;
+        // the second half of the load rounds runs with SPEC_WAKEUP off
+        if (round == LOAD_REUSE_ROUNDS / 2 && !reuse_spec_off) begin
+          reuse_spec_off = 1;
+          spec_write_ring = 1;
+          spec_write_data = 16'h0000;
+          sweep_next = cycle + 100;
+          return;
+        end
+        plan_load_reuse(round, !reuse_spec_off);
+      end else begin
+        spec_write_ring = 1;
+        spec_write_data = 16'h0001;
+        set_profile("flush");
+        stop_cycle = cycle + 2500;
+      end
       sweep_index++;
       return;
     end
@@ -2430,9 +2469,9 @@ module isq_tb;
     int at;
     offset = '{0, 1, 1, 2, 2};
     latency = '{1, 1, 2, 2, 3};
-    if (round > 0) check_reuse();
     variant = round % 5;
     at = cycle;
+    reuse_kind = 1;
     reuse_base = next_label;
     reuse_flush = at + 6;
     reuse_voided = cands[0].voided;
@@ -2447,19 +2486,120 @@ module isq_tb;
     plan_uop(reuse_flush + 1, 2, reuse_base + 4, range(1, 4), 1, 3'b111, 3'b000, -2, -2);
   endfunction
 
+  // X, younger than branch B, is selected in F-3 with latency 4, so it is on iss_ in the flush
+  // cycle F and broadcasts its integer tag and flag register there. The flush removes it all the
+  // same. Y takes both in the group presented in F+1 and accepted in F+2, where Z and W wait for
+  // it, and V and U wait for it in the group accepted in F+3.
+  function automatic void plan_issue_reuse(int round);
+    int at;
+    at = cycle;
+    p_hold = 100;
+    reuse_kind = 2;
+    reuse_base = next_label;
+    reuse_flush = at + 7;
+    reuse_voided = cands[0].voided_issued;
+    next_label += 8;
+    plan_uop(at, 3, reuse_base, 1, 0, 3'b001, 3'b000, -2, -2);
+    plan[plan.size() - 1].ckpt_take = 1;
+    plan_uop(at + 1, round % 4, reuse_base + 1, 4, 1, 3'b000, 3'b111, -2, -2);
+    plan_flushes.push_back('{cycle: reuse_flush, label: reuse_base});
+    plan_uop(reuse_flush + 1, 0, reuse_base + 2, 1 + round % 4, 1, 3'b000, 3'b111, -2, -2);
+    plan[plan.size() - 1].dst_like = reuse_base + 1;
+    plan_uop(reuse_flush + 1, 1, reuse_base + 3, range(1, 4), 1, 3'b000, 3'b000, reuse_base + 2, -2);
+    plan_uop(reuse_flush + 1, 2, reuse_base + 4, range(1, 4), 1, 3'b111, 3'b000, -2, -2);
+    plan_uop(reuse_flush + 2, 1, reuse_base + 5, range(1, 4), 1, 3'b000, 3'b000, -2, reuse_base + 2);
+    plan_uop(reuse_flush + 2, 3, reuse_base + 6, range(1, 4), 1, 3'(1 + round % 7), 3'b000, -2, -2);
+  endfunction
+
+  // Load A, younger than branch B, presents its tag in F-2, F-1 or F, cancelled in the next
+  // cycle or not, and the flush in F removes it. Rename gives the tag at once to an ALU
+  // micro-op Y or to a new load C, whose tag comes in F+6. Z in the group presented in F+1 and
+  // accepted in F+2, and V in the group accepted in F+3, wait for the new producer.
+  function automatic void plan_load_reuse(int round, bit spec);
+    int at;
+    int load;
+    int producer;
+    at = cycle;
+    p_hold = 100;
+    reuse_kind = 3;
+    reuse_base = next_label;
+    reuse_flush = at + 7;
+    reuse_voided = cands[0].voided_loads;
+    next_label += 8;
+    foreach (cands[i])
+      if (cands[i].spec_on != spec)
+        fail($sformatf("load reuse round %0d: SPEC_WAKEUP is %0d at the core, not %0d", round, cands[i].spec_on, spec));
+    load = LOAD_LABEL + reuse_base;
+    plan_uop(at, 3, reuse_base, 1, 0, 3'b001, 3'b000, -2, -2);
+    plan[plan.size() - 1].ckpt_take = 1;
+    plan_flushes.push_back('{cycle: reuse_flush, label: reuse_base});
+    plan_load(reuse_flush - round % 3, load, (round / 3) & 1, (round / 6) & 1);
+    if (round % 2 == 0) begin
+      producer = reuse_base + 2;
+      plan_uop(reuse_flush + 1, 0, producer, 1 + (round / 2) % 4, 1, 3'b000, 3'b000, -2, -2);
+      plan[plan.size() - 1].dst_like = load;
+    end else begin
+      producer = LOAD_LABEL + reuse_base + 2;
+      load_tag_like[producer] = load;
+      plan_load(reuse_flush + 6, producer, 1 - ((round / 3) & 1), 0);
+    end
+    plan_uop(reuse_flush + 1, 1, reuse_base + 3, range(1, 4), 1, 3'b000, 3'b000, producer, -2);
+    plan_uop(reuse_flush + 2, 2, reuse_base + 5, range(1, 4), 1, 3'b000, 3'b000, -2, producer);
+  endfunction
+
   // the round did what it is for
   function automatic void check_reuse();
     int x;
     int y;
-    x = label_id[reuse_base + 1];
-    y = label_id[reuse_base + 2];
-    if (cands[0].voided == reuse_voided)
-      fail($sformatf("reuse round at flush cycle %0d: the removed rob_id %0h broadcast neither in the flush cycle nor in the one before",
-                     reuse_flush, uops[x].rob));
-    else if (!uops[x].removed || uops[y].dst != uops[x].dst || uops[y].present != reuse_flush + 2)
-      fail($sformatf("reuse round at flush cycle %0d: rob_id %0h (tag %0h) did not take tag %0h of the removed rob_id %0h in the first group after the flush",
-                     reuse_flush, uops[y].rob, uops[y].dst, uops[x].dst, uops[x].rob));
-    stat_reuse_rounds++;
+    int z;
+    int v;
+    int tag;
+    case (reuse_kind)
+      1: begin
+        x = label_id[reuse_base + 1];
+        y = label_id[reuse_base + 2];
+        if (cands[0].voided == reuse_voided)
+          fail($sformatf("reuse round at flush cycle %0d: the removed rob_id %0h broadcast neither in the flush cycle nor in the one before",
+                         reuse_flush, uops[x].rob));
+        else if (!uops[x].removed || uops[y].dst != uops[x].dst || uops[y].present != reuse_flush + 2)
+          fail($sformatf("reuse round at flush cycle %0d: rob_id %0h (tag %0h) did not take tag %0h of the removed rob_id %0h in the first group after the flush",
+                         reuse_flush, uops[y].rob, uops[y].dst, uops[x].dst, uops[x].rob));
+        stat_reuse_rounds++;
+      end
+      2: begin
+        x = label_id[reuse_base + 1];
+        y = label_id[reuse_base + 2];
+        v = label_id[reuse_base + 5];
+        if (uops[x].issued != reuse_flush || cands[0].voided_issued == reuse_voided)
+          fail($sformatf("issue reuse round at flush cycle %0d: the removed rob_id %0h appeared on iss_ in cycle %0d and did not broadcast there",
+                         reuse_flush, uops[x].rob, uops[x].issued));
+        else if (!uops[x].removed || uops[y].dst != uops[x].dst || uops[y].built != reuse_flush + 1 || uops[y].present != reuse_flush + 2 ||
+                 uops[v].present != reuse_flush + 3)
+          fail($sformatf("issue reuse round at flush cycle %0d: rob_id %0h (tag %0h) did not take tag %0h of the removed rob_id %0h in the group presented in the cycle after the flush, or a consumer came late",
+                         reuse_flush, uops[y].rob, uops[y].dst, uops[x].dst, uops[x].rob));
+        else if (uops[y].flag_dst_seen != uops[x].flag_dst_seen)
+          fail($sformatf("issue reuse round at flush cycle %0d: rob_id %0h got flag register %0d, not register %0d of the removed rob_id %0h that the restored free list hands out first",
+                         reuse_flush, uops[y].rob, uops[y].flag_dst_seen, uops[x].flag_dst_seen, uops[x].rob));
+        stat_issue_reuse_rounds++;
+      end
+      3: begin
+        x = label_id[LOAD_LABEL + reuse_base];
+        z = label_id[reuse_base + 3];
+        v = label_id[reuse_base + 5];
+        if (label_id.exists(reuse_base + 2)) tag = uops[label_id[reuse_base + 2]].dst;
+        else tag = loads[label_id[LOAD_LABEL + reuse_base + 2]].tag;
+        if (!loads[x].removed || cands[0].voided_loads == reuse_voided)
+          fail($sformatf("load reuse round at flush cycle %0d: load tag %0h was not dropped as the tag of a removed load",
+                         reuse_flush, loads[x].tag));
+        else if (tag != loads[x].tag || uops[z].built != reuse_flush + 1 || uops[z].present != reuse_flush + 2 ||
+                 uops[v].present != reuse_flush + 3)
+          fail($sformatf("load reuse round at flush cycle %0d: the new producer took tag %0h, not tag %0h of the removed load, or a consumer came late",
+                         reuse_flush, tag, loads[x].tag));
+        stat_load_reuse_rounds++;
+      end
+      default: ;
+    endcase
+    reuse_kind = 0;
   endfunction
 
   // Flag writers fill the free list with retirement held back, and a group waits at the port
@@ -2875,6 +3015,17 @@ module isq_tb;
     if (stat_reuse_rounds > 0)
       $display("run %s: %0d rounds reused the tags of removed micro-ops that broadcast in the flush cycle or the one before, %0d such broadcasts dropped from the dispatch history",
                test, stat_reuse_rounds, cands[0].voided);
+    if (test == "flush") begin
+      if (stat_issue_reuse_rounds != ISSUE_REUSE_ROUNDS || stat_load_reuse_rounds != LOAD_REUSE_ROUNDS) begin
+        fail($sformatf("%0d of %0d issue reuse rounds and %0d of %0d load reuse rounds ran", stat_issue_reuse_rounds, ISSUE_REUSE_ROUNDS,
+                       stat_load_reuse_rounds, LOAD_REUSE_ROUNDS));
+        return;
+      end
+      $display("run %s: %0d rounds reused the tag and flag register of a removed micro-op on iss_ in the flush cycle, %0d the tag of a removed load",
+               test, stat_issue_reuse_rounds, stat_load_reuse_rounds);
+      $display("run %s: %0d broadcasts in the flush cycle by micro-ops on iss_ there and %0d load tags dropped from the dispatch history",
+               test, cands[0].voided_issued, cands[0].voided_loads);
+    end
     if (stat_flushes > 0)
       $display("run %s: flushes met older broadcasts in the delay lines %0d/%0d/%0d/%0d times and younger ones %0d/%0d/%0d/%0d times (ports 0 to 3)",
                test, stat_line_kept[0], stat_line_kept[1], stat_line_kept[2], stat_line_kept[3],
@@ -2922,6 +3073,8 @@ module isq_tb;
     stat_pair_cancels = 0;
     stat_ring_after_reset = 0;
     stat_reuse_rounds = 0;
+    stat_issue_reuse_rounds = 0;
+    stat_load_reuse_rounds = 0;
     stat_held = 0;
     stat_held_max = 0;
     latency_max = 0;
@@ -2981,10 +3134,13 @@ module isq_tb;
     next_label = 1000;
     spec_off_at = 0;
     spec_write_ring = 0;
+    spec_write_data = 0;
     ring_stop_edge = 0;
     resets_done = 0;
     order_index = 0;
     sweep_index = 0;
+    reuse_kind = 0;
+    reuse_spec_off = 0;
     sweep_next = 0;
     stall_round = 0;
     stall_state = 0;
