@@ -55,13 +55,15 @@ replaces each banned instance by the smallest legal drive of the same cell and
 Vt that keeps at least 20 ps of setup slack through the cell at SS, or else
 by the larger drive or the xp5 cell with a buffer on its output. Repair at the
 raised capacitance follows, with only resizing and buffering allowed and the
-banned cells and the flow's own barred cells as don't-use. Unchanged cells are
-locked while the new and resized cells are legalized, the touched nets are
-routed anew, and fill is put back. The stage runs in 38 s on four threads, and
-two runs gave the same DEF byte for byte.
+banned cells and the flow's own barred cells as don't-use. Hold repair works
+only on endpoints that miss hold, with no margin. Unchanged cells are locked
+while the new and resized cells are legalized, the touched nets are routed
+anew, and fill is put back. The stage runs in 35 s on four threads.
 
 Every banned instance became the xp5 cell of its own Vt. No path needed the
-strength of the x1 cell, so no buffer was added for a replacement:
+strength of the x1 cell, so no buffer was added for a replacement. The lowest
+setup slack through a replaced cell at SS was 66.3 ps, against the reserve of
+20 ps:
 
 =========== ===== ===== =====
 cell        LVT   RVT   SLVT
@@ -73,33 +75,76 @@ XOR2x1      24    10    28
 total       112   77    126
 =========== ===== ===== =====
 
+The xp cells are on the platform's don't-use list, which the flow's placement
+and repair keep to ease congestion, and the ECO uses xp5 cells all the same.
+Once x1 is banned, AOI21 and OAI21 keep only their xp33 and xp5 drives, and
+XOR2 and XNOR2 keep xp5 and x2. An xp5 cell is narrower than the x1 cell that
+it replaces (0.270 against 0.432 um for AOI21 and OAI21, 0.486 against
+0.648 um for XOR2 and XNOR2), so it takes the x1 cell's place with the same
+origin and no other cell moves. The router left 0 markers on the replaced
+cells, as in the whole layout, and sign-off's drc, lvs and routing checks
+passed.
+
+Hold repair
+-----------
+
+The first ECO, in release 1.0, ran the router's hold repair with a margin of
+0 and no other limit. Its own timing before the repair found no endpoint that
+missed hold::
+
+    eco start: slow.max 74.7, slow.min 17.9, fast.max 294.6, fast.min 5.9 ps
+    [INFO RSZ-0033] No hold violations found.
+
+The repair then padded 334 endpoints that met hold by a few picoseconds,
+which the router does by default to allow for coupling and variation. It
+added 193 buffers, resized 95 cells and left +10.4 ps at FF in its own timing.
+These buffers answered no miss. The ECO now lets hold repair work only on
+endpoints below the margin (``tools/eco.mk``), so on this database it changes
+nothing, and the ECO changes only the 315 banned instances.
+
+The ECO's worst hold endpoint is sign-off's, ``disp_imm[18]`` into the first
+dispatch stage, but its own figure is 1.7 ps lower (+5.9 ps against sign-off's
++7.6 ps on the same layout). The ECO times both corners in one session with
+the flow's SDC of the frozen layout, whose port budgets count from the clock
+pin of ``u_dispatch.g_slot[3].d1_imm[41]``, the register at the mean arrival
+when the frozen layout was built. Sign-off times each corner alone and takes
+the register nearest that corner's mean arrival on the extracted tree (at FF
+``u_queue3.g_entry[1].src_tag[0][7]``, whose clock arrives 1.6 ps later), so
+its input ports launch later. In a session with both corners, the FF view of
+RVT XOR2 and XNOR2 also loses the non-unate arc that the SS view lacks. The
+offset makes the ECO's hold figure the more pessimistic, it changes no
+decision (no endpoint misses hold in either, and every replacement keeps over
+66 ps of setup against its reserve of 20 ps), so the ECO was not changed for
+it.
+
 Results
 -------
 
-The figures come from the clean-checkout ``make signoff`` at commit 8b7250c
-(``signoff.rst``), except the middle column, which is sign-off's slack check
-on the frozen layout extracted with the raised rules, run on a trial copy of
-the ECO's configuration before the ECO existed.
+The figures of the frozen design come from the clean-checkout ``make
+signoff`` at commit 8b7250c, the middle column from sign-off's slack check on
+the frozen layout extracted with the raised rules (a trial copy of the ECO's
+configuration run before the ECO existed), and the ECO's from the whole
+sign-off run ``signoff run signoff/isq_eco.toml -j 8 --record`` at commit
+b5e0cfa (``signoff.rst``).
 
 ================================== ============== ================ ==============
 figure                             frozen design  frozen, raised   ECO, raised
                                                   capacitance      capacitance
 ================================== ============== ================ ==============
-setup, SS (worst, ``fl_`` path)    +75.1 ps       +73.0 ps         +68.4 ps
-hold, SS                           +18.3 ps       +18.2 ps         +22.3 ps
-hold, FF                           +6.0 ps        +7.3 ps          +10.3 ps
+setup, SS (worst, ``fl_`` path)    +75.1 ps       +73.0 ps         +67.5 ps
+hold, SS                           +18.3 ps       +18.2 ps         +18.2 ps
+hold, FF                           +6.0 ps        +7.3 ps          +7.6 ps
 setup, shift mode, SS              +5.449 ns                       +5.445 ns
 banned instances                   315            315              0
-instances added, resized           0, 0                            193, 409
+instances added, resized           0, 0                            0, 315
 instances removed, moved                                           0, 0
-changed beyond the replacements                                    287, 0.46%
+changed beyond the replacements                                    0, 0.00%
 macros and pins moved                                              0
 static drop, VSS and VDD           1.56%, 1.13%                    1.56%, 1.13%
 router markers, drc, lvs           0, pass, pass                   0, pass, pass
-DRC windows clean (``drc.rst``)    216 of 216                      216 of 216
-cell area                          8,895.8 um2                     8,898.8 um2
+cell area                          8,895.8 um2                     8,882.0 um2
 power, workload (TT)               120.9 mW                        121.2 mW
-SLVT share of instances            10.8%                           10.7%
+SLVT share of instances            10.8%                           10.8%
 ================================== ============== ================ ==============
 
 ``scripts/eco_check.py`` (``make eco-check``) measured the ECO against the
@@ -108,45 +153,47 @@ frozen DEF::
     banned instances: 315 in the start, 0 in the ECO
     macros: 17, moved or changed 0, added 0
     pins: 1336, moved or changed 0
-    instances: 62301 in the start, 62494 in the ECO, fill and decap aside
+    instances: 62301 in the start, 62301 in the ECO, fill and decap aside
     replacements: 315 banned instances, 0 buffers on their outputs
-    changed beyond the replacements: 287 instances, 0.46% (limit 5.00%)
+    changed beyond the replacements: 0 instances, 0.00% (limit 5.00%)
 
-Beyond the replacements, repair added 193 hold buffers and resized 94 cells.
 Sign-off's ``frozen`` check held ports, pins, pin order, outline, logic,
-placement and the clock tree unchanged, and the goal on all changes, the
-replacements included, read 0.99% of the instances.
+placement and the clock tree unchanged, with 315 cells resized, none added,
+removed or moved, and 1,010 nets rerouted. The goal on all changes, the
+replacements included, read 0.52% of the instances.
 
 The replacements cost 8 ps of setup at SS (the worst path through a replaced
 cell kept 66.3 ps) and the raised capacitance about 2 ps. The stage's own
-estimate at global route read 38.7 ps, pessimistic against the extracted
-figure, so the detailed route was started on it.
+estimate at global route read 39.0 ps, pessimistic against the extracted
+figure, so the detailed route was started on it. Release 1.0's ECO, with the
+padding buffers, read +68.4 ps of setup, +10.3 ps of hold at FF, 8,898.8 um2
+and 121.2 mW at sign-off.
 
 Hold and the clock tree
 -----------------------
 
 The kit update replaces no clock gate, because the smallest gate is ``ICGx1``
 and the design uses ``ICGx2``. Clock arrival therefore moves only by the raised
-capacitance of the clock wires, on M4 to M7 (6%). The clock reports of the own checks, at the
-corners' late arrival and without derates:
+capacitance of the clock wires, on M4 to M7 (6%). The clock reports of the own
+checks, at the corners' late arrival and without derates:
 
 ========== ====================== ======================
 corner     frozen design          ECO, raised capacitance
 ========== ====================== ======================
 SS         297.6 to 341.4 ps,     301.7 to 347.3 ps,
-           skew 43.8 ps           skew 45.6 ps
-FF         148.7 to 177.8 ps,     151.5 to 180.2 ps,
-           skew 29.1 ps           skew 28.8 ps
+           skew 43.8 ps           skew 45.5 ps
+FF         148.7 to 177.8 ps,     150.8 to 180.2 ps,
+           skew 29.1 ps           skew 29.4 ps
 ========== ====================== ======================
 
-The tree arrives 3 to 6 ps later at every register and its skew moves by
+The tree arrives 2 to 6 ps later at every register and its skew moves by
 less than 2 ps, so the hold margin of the frozen design (+6.0 ps at FF, from
 ``disp_imm[18]`` into D1) is not consumed by the clock. Data paths gain more
 delay from the capacitance than the clock does, and hold at FF rose to
-+7.3 ps before the ECO touched a cell. The ECO's hold repair, with no margin,
-added 193 buffers and left +10.3 ps. A future change that replaced clock gates
-would move clock arrival at the gated registers by the difference in the
-gates' delay, and would then need hold margin of its own.
++7.3 ps before the ECO touched a cell and +7.6 ps after it. A future change
+that replaced clock gates would move clock arrival at the gated registers by
+the difference in the gates' delay, and would then need hold margin of its
+own.
 
 Bad inputs of the ECO's own check
 ---------------------------------

@@ -20,17 +20,17 @@ isq_eco,bench_dependent_issue_gap_cycles,1
 isq_eco,bench_dispatch_per_cycle,4
 isq_eco,bench_issue_latency_cycles,6
 isq_eco,bench_issue_per_cycle,4
-isq_eco,cell_area_um2,8898.83
+isq_eco,cell_area_um2,8881.99
 isq_eco,core_area_um2,18662.4
 isq_eco,die_area_um2,19894.1
-isq_eco,eco_changed_pct,0.989855
+isq_eco,eco_changed_pct,0.519596
 isq_eco,excepted_endpoints,5834
 isq_eco,exceptions,12
-isq_eco,hold_slack_ns,0.01029
+isq_eco,hold_slack_ns,0.007613
 isq_eco,max_delays_ns,11.25
 isq_eco,period_ns,1.25
-isq_eco,power_mw,121.222
-isq_eco,setup_slack_ns,0.068362
+isq_eco,power_mw,121.174
+isq_eco,setup_slack_ns,0.067459
 isq_eco,synth_cells,49770
 isq_eco,timed_endpoints,43752
-isq_eco,wire_length_um,479403
+isq_eco,wire_length_um,479213

@@ -7,6 +7,43 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+ECO of release 1.0.1, recorded at commit b5e0cfa
+------------------------------------------------
+
+The ECO now changes only the banned instances (``kit_update.rst``). Its
+layout and views were rebuilt by ``make eco`` and ``make handoff-views`` on
+the kept build of the frozen layout, and judged by ``signoff run
+signoff/isq_eco.toml -j 8 --record`` in 49 minutes, which wrote the ECO's
+figures to ``signoff.csv``::
+
+    SIGNOFF PASS isq_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+    PASS  frozen       7 of 7 items passed, 348 s
+    PASS  rebuilt      5 of 5 items passed, 9 s
+    PASS  drc          3 of 3 items passed, 1416 s
+            note: the deck ran on 44 of the die's 216 windows; --seed draws others
+            note: 37140 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  goals        9 of 9 items passed, 0 s
+
+``frozen`` found 315 cells resized and none added, removed or moved, with
+1,010 nets rerouted, and the goal on all changes read 0.52%. Worst slack by
+mode and corner (ns):
+
+====== ====== ======== ======== ================================================
+mode   corner setup    hold     worst setup path
+====== ====== ======== ======== ================================================
+func   SS     +0.0675  +0.0182  ``fl_rob_id[3]`` to the enable of queue 1's
+                                issue clock gate
+func   TT     +0.2199  +0.0153
+func   FF     +0.2951  +0.0076
+shift  SS     +5.4451  +0.0182
+shift  FF     +5.7113  +0.0076
+====== ====== ======== ======== ================================================
+
+Static drop read 1.56% on VSS and 1.13% on VDD, and power 121.2 mW. The
+release 1.0 figures of the ECO below (+68.4 ps, +10.3 ps, 193 buffers) belong
+to the ECO with the hold repair's padding.
+
 Release run of the ECO
 ----------------------
 
