@@ -29,6 +29,8 @@ clean-isq   8b7250c sign-off     +75.1     0         +6.0     0          0     4
 clean-eco   8b7250c ECO sign-off +68.4     0         +10.3    0          0     8,898.8 um2      ``kit_update.rst``
 release-eco 816a612 sign-off     +68.4     0         +10.3    0          0     8,898.8 um2      ``signoff.rst``
 eco-101     b5e0cfa ECO sign-off +67.5     0         +7.6     0          0     8,882.0 um2      ``kit_update.rst``
+rel-isq     1054b04 sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
+rel-eco     1054b04 sign-off     +67.5     0         +7.6     0          0     8,882.0 um2      ``signoff.rst``
 drc-isq     d05058a DRC seeds    n/a       n/a       n/a      n/a        0     31 runs, PASS    ``drc.rst``
 drc-eco     8b7250c DRC seeds    n/a       n/a       n/a      n/a        0     14 runs, PASS    ``drc.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
@@ -51,6 +53,7 @@ eco-trial ran sign-off's frozen, placement, routing, electrical and slack
 checks on a trial of the ECO stage. clean-isq and clean-eco are the two levels
 of one ``make signoff`` in a clean checkout, the ECO's figures at the raised
 wire capacitance. eco-101 is the ECO that changes only the banned instances, with
-``--record``. drc-isq and drc-eco are sign-off's drc on the layouts of
+``--record``. rel-isq and rel-eco are the two levels of one ``make signoff``
+with the release bars in a clean checkout, release 1.0.1. drc-isq and drc-eco are sign-off's drc on the layouts of
 release 1.0, the whole run and further seeds (31 and 14 runs, each on 44 of
 the 216 windows). Their records are in ``drc.rst``.

@@ -83,3 +83,18 @@ seed 71                         PASS    0                  36,880
 seed 72                         PASS    0                  35,476
 seed 81                         PASS    0                  38,300
 =============================== ======= ================== ==================
+
+ECO of release 1.0.1
+--------------------
+
+The ECO that changes only the banned instances has been checked by its two
+whole runs, which check the same 44 windows. No run with another seed has
+been made on it.
+
+=============================== ======= ================== ==================
+run                             verdict markers outside    markers in the
+                                        the stock rules    stock rules
+=============================== ======= ================== ==================
+record run at b5e0cfa           PASS    0                  37,140
+release run at 1054b04          PASS    0                  37,140
+=============================== ======= ================== ==================

@@ -7,6 +7,29 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release 1.0.1: clean checkout at commit 1054b04, release bars
+--------------------------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS="-j 8 --release"`` in a fresh clone of commit
+1054b04 with an empty ``build/`` rebuilt synthesis, the layout, the kit
+update, the ECO and the hand-off views, then ran the whole sign-off of each
+level under the release bars and the project's own checks on each. It took
+1 hour 47 minutes, of which the two levels' sign-off runs took 50 and 45
+minutes. Both layouts equal, byte for byte in their DEFs, the ones that the
+record run below judged. The last lines of the two levels::
+
+    SIGNOFF PASS isq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS isq_eco: 31 passed; not applicable: antenna, levels, faults
+
+``record`` passed on both levels against ``signoff.csv`` (19 figures of
+``isq``, 20 of ``isq_eco``). The frozen design's figures are those of
+release 1.0 (setup +75.1 ps at SS, hold +6.0 ps at FF, 49,770 cells, 120.88
+mW). The project's own checks passed on both levels: floorplan and scan
+targets (48.08%, 1.600, 8 chains), SLVT share (10.8% and 10.8%), scan flush
+through the 8 chains of each netlist, the X check of the RTL, equivalence of
+each final netlist with the RTL, and the ECO's limits (0 banned instances,
+0.00% changed beyond the replacements).
+
 ECO of release 1.0.1, recorded at commit b5e0cfa
 ------------------------------------------------
 

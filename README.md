@@ -12,7 +12,8 @@ per queue and can turn speculative wakeup off. The block is one flat level,
 
 ![Routed layout of the design](runs/layout.png)
 
-Routed layout of the kit-update ECO, commit 8b7250c (core 172.8 x 108.0 um):
+Routed layout of the kit-update ECO of release 1.0.1, built at commit b5e0cfa by
+`make readme-picture PNR_DIR=build/eco README_STAGE=final` (core 172.8 x 108.0 um):
 the rename strip and the checkpoint SRAM at the top, the four queue columns,
 the row of 16 payload SRAMs and the issue registers along the south edge.
 
@@ -27,37 +28,35 @@ from the frozen netlist (7,239.8 um2 of cells and 1,696.0 um2 of macros at 48%
 and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 (18,662.4 um2, 400 rows of 3,200 sites), set in `flow/config.mk`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 8ec3cf1 (git tag `1.0`): the frozen design and its
-kit-update ECO, both signed off, with the hand-off views in `views/` and their
-reference in doc/integration.rst. Its figures come from the clean-checkout
-`make signoff` at 8b7250c; 8ec3cf1 keeps that commit's layouts, sign-off
-configurations and views unchanged. `make signoff` has since gained a last
-step, `make drc-rest`, which ran at fef9fdc on a build whose layouts equal that
-run's, and has not yet run in a clean checkout.
+A release is named by its commit on the main branch; no git tag marks it.
+
+| release | commit | what changed |
+|---|---|---|
+| 1.0 | 8ec3cf1 | First sign-off of the frozen design and its kit-update ECO, with the hand-off views in `views/`. Its figures come from the clean-checkout `make signoff` at 8b7250c, whose layouts, sign-off configurations and views 8ec3cf1 keeps. |
+| 1.0.1 | 1054b04 | The ECO's hold repair pads no endpoint that already meets hold, so the ECO changes only the 315 banned instances (release 1.0 had added 193 padding buffers); the views are rebuilt from it. Two tag-reuse cases after a flush join the bench. The project's own DRC of the windows that sign-off leaves out is dropped. |
 
 ## Targets and results
 
-Both levels are signed off. One `make signoff` in a clean checkout of commit
-8b7250c ended in SIGNOFF PASS for the frozen design (`isq`, 28 checks) and for
-the kit-update ECO (`isq_eco`, 30 checks), and the project's own checks passed
-on both. The release bars pass on both levels: `signoff run --release` gave SIGNOFF
-PASS for `isq` at commit d05058a and for `isq_eco` on the clean-checkout build
-of 8b7250c with the figures recorded in runs/signoff.csv (31 checks, record
-included). Every DRC window of both layouts is checked and clean: 212 of the
-216 windows of the frozen layout and 198 of the ECO's by sign-off runs with
-further seeds, and the rest by `make drc-rest`, the flow's deck on a clip of
-each window (runs/drc.rst). Later commits change no input of either layout or
-of the sign-off configurations: they add records, documents, the DRC scripts
-and CI targets.
+Both levels are signed off. One `make signoff SIGNOFF_OPTIONS="-j 8
+--release"` in a clean checkout of commit 1054b04, with an empty `build/`,
+rebuilt both layouts, the ECO and the hand-off views and ended in SIGNOFF PASS
+under the release bars for the frozen design (`isq`, 29 checks) and for the
+kit-update ECO (`isq_eco`, 31 checks), and the project's own checks passed
+on both (runs/signoff.rst). Sign-off's drc runs the flow's deck on 44 of the
+216 windows of each layout in a run, and passed with the markers of the rules
+that stock blocks also break counted and not judged. Further runs of its drc
+with other seeds were clean: 31 on the frozen layout and 14 on release 1.0's
+ECO layout (runs/drc.rst).
 
 The table gives each target for the frozen design (`isq`) and for the
 kit-update ECO (`isq_eco`) against the measured figure. Unless a row names
-another run, the figures come from one `make signoff SIGNOFF_OPTIONS="-j 8
---record"` in a clean checkout of commit 8b7250c (runs/signoff.rst), which
-also wrote runs/signoff.csv. Both SRAM views are typical only, so timing,
-power and drop figures that touch them are estimates.
+another run, the figures come from that run at 1054b04; runs/signoff.csv
+holds the figures recorded for both levels (the ECO's by the run at
+b5e0cfa, which the release run's `record` check held them to). Both SRAM
+views are typical only, so timing, power and drop figures that touch them are
+estimates.
 
 | target | limit | frozen design | kit-update ECO |
 |---|---|---|---|
@@ -65,31 +64,31 @@ power and drop figures that touch them are estimates.
 | dispatch to issue, ready operands | at most 8 cycles | 6 | same RTL |
 | single-cycle producer to dependant | 1 cycle | 1 | same RTL |
 | cells, planned size | about 50,000 | 49,368 at QUEUE_DEPTH 17 (size check) | same netlist |
-| setup, SS, 1.25 ns | slack at least 0 | +75.1 ps | +68.4 ps |
-| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +75.1 ps (worst path, `fl_`) | +68.4 ps (raised capacitance) |
+| setup, SS, 1.25 ns | slack at least 0 | +75.1 ps | +67.5 ps |
+| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +75.1 ps (worst path, `fl_`) | +67.5 ps (raised capacitance) |
 | setup, shift mode, 10 ns | slack at least 0 | +5.45 ns | +5.45 ns |
-| hold, FF | slack at least 0 | +6.0 ps | +10.3 ps |
+| hold, FF | slack at least 0 | +6.0 ps | +7.6 ps |
 | uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) |
 | outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) |
-| starting utilization | 48% | 48.08% at the start, 57.01% final | 57.03% final |
+| starting utilization | 48% | 48.08% at the start, 57.01% final | 56.94% final |
 | aspect ratio | 1.6:1 | 1.600 (core) | unchanged |
-| SLVT share of instances | at most 25% | 10.8% | 10.7% |
-| clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.6 ps, insertion 301.7 to 347.3 ps |
+| SLVT share of instances | at most 25% | 10.8% | 10.8% |
+| clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.5 ps, insertion 301.7 to 347.3 ps |
 | static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
 | routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass |
-| DRC windows checked | whole die | 216: 212 by sign-off (31 runs), 4 by `make drc-rest` (runs/drc.rst) | 216: 198 by sign-off (14 runs), 18 by `make drc-rest` |
+| sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 31 seeded runs clean (runs/drc.rst) | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; no seeded run |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL |
 | scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush |
 | no unknown output after reset | none | 0 of 945 samples | same RTL |
 | banned instances | none | 315 before the ECO | 0 (315 replaced by xp5 cells) |
-| changed instances beyond replacements | at most 5% | | 0.46% (287 of 62,301); all changes 0.99% |
+| changed instances beyond replacements | at most 5% | | 0.00% (0 of 62,301); all changes 0.52% |
 | macros and pins moved | none | | none (frozen pins, pin order, placement) |
 | hand-off views | equal to the rebuilt ones | | LEF, 3 Liberty, pin order equal |
 
 Runs and their records are in [runs/](runs/README.rst): the sign-off runs in
-runs/signoff.rst, the ECO in runs/kit_update.rst, the DRC windows in
-runs/drc.rst. The views handed to core integration are described in
-doc/integration.rst.
+runs/signoff.rst, the ECO in runs/kit_update.rst, the seeded DRC runs in
+runs/drc.rst, the bench cases of the second review in runs/review.rst. The
+views handed to core integration are described in doc/integration.rst.
 
 ## Status
 
@@ -98,31 +97,32 @@ Closed:
   from the measured cell count (runs/synthesis.rst), and changed once since
   for the cases of the second design review (R13 to R18).
 - Self-checking testbench with a cycle reference model, twelve runs, with
-  directed cases for every finding of both reviews; coverage 100% of lines
-  and branches, mutants 29 of 30 and 20 of 20.
+  directed cases for every finding of both reviews and for tags reused at
+  once after a flush (a micro-op on `iss_` in the flush cycle, and a removed
+  load); coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20.
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, power grid, scan swap and stitch, clock tree, routing, fill and GDS.
-- Sign-off of the frozen design: SIGNOFF PASS in the clean-checkout run, and
-  in a release run at commit d05058a (runs/signoff.rst).
+- Sign-off of the frozen design: SIGNOFF PASS under the release bars in the
+  clean-checkout run of release 1.0.1 (runs/signoff.rst).
 - Kit-update ECO: the banned cells and the raised capacitance derived from the
-  installed kit, all 315 banned instances replaced, 0.46% of instances changed
-  beyond them, no macro or pin moved, +68.4 ps setup and +10.3 ps hold at the
-  raised capacitance, SIGNOFF PASS (runs/kit_update.rst).
+  installed kit, all 315 banned instances replaced and no other instance
+  changed, no macro or pin moved, +67.5 ps setup and +7.6 ps hold at the
+  raised capacitance, SIGNOFF PASS under the release bars
+  (runs/kit_update.rst). The 193 buffers of release 1.0's ECO padded
+  endpoints that already met hold and answered no miss.
 - Hand-off views built from the ECO by `make handoff`; the LEF, the three
   Liberty models and the pin order are committed in `views/` and pass
   sign-off's `rebuilt` check (doc/integration.rst).
 - The project's own checks on both levels: floorplan and scan targets, scan
   shift through every chain, four-state X check, SLVT share, skew and
   insertion delay, equivalence of the final netlists, the ECO's limits.
-- DRC over the whole die of both layouts: sign-off's runs with further seeds,
-  and the windows that their draws leave out by `make drc-rest`, all clean
-  (runs/drc.rst).
 
 Open:
-- DRC: the SRAMs have no layout in the GDS. Sign-off checks their LEF pins in
-  the windows it draws, but the flow's deck on the clips of `make drc-rest`
-  sees no SRAM pin, so in those 4 windows of the frozen layout and 18 of the
-  ECO, spacing to the SRAMs' pins rests on the router's own check (0 markers).
+- DRC: sign-off's drc checks a sample of the windows, 44 of the 216 of each
+  layout in a run. The router's own check (0 markers) is the only check of
+  the rest. Seeded runs of sign-off's drc add other windows (31 on the frozen
+  layout, 14 on release 1.0's ECO layout); none has run on the ECO of 1.0.1
+  beyond its whole runs.
 - One mutant survives (`byte_differ` stuck at 1 in `isq_age_compare`, in an
   entry's flush compare). It changes the result only for an entry whose
   `rob_id` equals the flushed branch's in its low eight bits. The branch has
@@ -132,8 +132,18 @@ Open:
   rest on 20,000 random cycles, not on a proof.
 - The SRAM views are typical only, so every figure through them is an
   estimate.
-- The testbench never reuses at once the tag of a younger micro-op shown on
-  `iss_` in the flush cycle.
+- Bench: the removed-load case passes by the design's structure, since
+  dispatch keeps only the last two cycles of load tags and the first group
+  after a flush is accepted in F+2. The reference model follows flag wakeups
+  by writer, so the flag part of the flush-cycle case is checked against the
+  RTL's timing and the select check only. The random runs still keep removed
+  tags out of use for eight or nine cycles (runs/review.rst).
+- The ECO's own timing reads hold at FF 1.7 ps below sign-off's, because it
+  times both corners in one session with the frozen layout's port reference
+  register. It changed no decision of the ECO (runs/kit_update.rst).
+- The Liberty models cover the `func` mode only, have no derate on their
+  delay arcs and leave out the exceptions between the two clocks
+  (doc/integration.rst).
 
 ## Use
 
@@ -145,14 +155,13 @@ It runs `make ci`: sign-off's lock, design and bench checks, mutants, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 equivalence of the placed netlist with the RTL, sign-off's early run on the
-placed design and the floorplan and scan check, and the kit-update and
-DRC-window scripts on their bad inputs. Other targets: `make synth`, `make pnr-place`, `make
+placed design and the floorplan and scan check, and the kit-update script on
+its bad inputs. Other targets: `make synth`, `make pnr-place`, `make
 pnr-report`, `make scan-flush`, `make x-check`, `make kit-update`, `make eco`,
-`make eco-check`, `make handoff`, `make handoff-views`, `make drc-rest` (the
-DRC windows that sign-off's runs left out) and `make signoff`, which rebuilds
-both levels from a clean checkout and runs the sign-off and the project's own
-checks on each, the DRC of the windows left out last. A stage is redone when the content of its inputs
-changes (tools/README.rst).
+`make eco-check`, `make handoff`, `make handoff-views` and `make signoff`,
+which rebuilds both levels from a clean checkout and runs the sign-off and the
+project's own checks on each. A stage is redone when the content of its
+inputs changes (tools/README.rst).
 
 The project needs the installed `signoff` command (the sign-off), the four
 design tools named in [tools/README.rst](tools/README.rst),
