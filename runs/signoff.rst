@@ -163,8 +163,9 @@ own entries::
             note: the deck ran on 44 of the die's 216 windows; --seed draws others
 
 A release run judges the same 44 windows of 9.84 x 9.36 um as an ordinary
-run, so the rest of the die is covered by runs of ``drc`` alone with other
-seeds (``drc.rst``).
+run. Runs of ``drc`` alone with other seeds judge other windows
+(``drc.rst``), and the router's own check is the only check of the windows
+that no run drew.
 
 Run at commit fec78a3
 ---------------------
