@@ -90,10 +90,9 @@ Hold repair
 
 The first ECO, in release 1.0, ran the router's hold repair with a margin of
 0 and no other limit. Its own timing before the repair found no endpoint that
-missed hold::
+missed hold, and the repair reported none::
 
     eco start: slow.max 74.7, slow.min 17.9, fast.max 294.6, fast.min 5.9 ps
-    [INFO RSZ-0033] No hold violations found.
 
 The repair then padded 334 endpoints that met hold by a few picoseconds,
 which the router does by default to allow for coupling and variation. It
