@@ -87,9 +87,9 @@ seed 81                         PASS    0                  38,300
 ECO of release 1.0.1
 --------------------
 
-The ECO that changes only the banned instances has been checked by its two
-whole runs, which check the same 44 windows. No run with another seed has
-been made on it.
+The ECO that changes only the banned instances was checked by its two whole
+runs, which check the same 44 windows, and by four runs with other seeds on
+the layout that the release run judged (the same DEF, built at b5e0cfa).
 
 =============================== ======= ================== ==================
 run                             verdict markers outside    markers in the
@@ -97,4 +97,8 @@ run                             verdict markers outside    markers in the
 =============================== ======= ================== ==================
 record run at b5e0cfa           PASS    0                  37,140
 release run at 1054b04          PASS    0                  37,140
+seed 2                          PASS    0                  36,558
+seed 3                          PASS    0                  38,445
+seed 7                          PASS    0                  36,788
+seed 10                         PASS    0                  35,783
 =============================== ======= ================== ==================
