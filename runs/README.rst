@@ -33,6 +33,7 @@ rel-isq     1054b04 sign-off     +75.1     0         +6.0     0          0     4
 rel-eco     1054b04 sign-off     +67.5     0         +7.6     0          0     8,882.0 um2      ``signoff.rst``
 drc-isq     d05058a DRC seeds    n/a       n/a       n/a      n/a        0     31 runs, PASS    ``drc.rst``
 drc-eco     8b7250c DRC seeds    n/a       n/a       n/a      n/a        0     14 runs, PASS    ``drc.rst``
+drc-eco101  b5e0cfa DRC seeds    n/a       n/a       n/a      n/a        0     4 runs, PASS     ``drc.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
@@ -56,4 +57,4 @@ wire capacitance. eco-101 is the ECO that changes only the banned instances, wit
 ``--record``. rel-isq and rel-eco are the two levels of one ``make signoff``
 with the release bars in a clean checkout, release 1.0.1. drc-isq and drc-eco are sign-off's drc on the layouts of
 release 1.0, the whole run and further seeds (31 and 14 runs, each on 44 of
-the 216 windows). Their records are in ``drc.rst``.
+the 216 windows), and drc-eco101 four seeds on the ECO of release 1.0.1. Their records are in ``drc.rst``.
