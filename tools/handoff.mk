@@ -1,5 +1,5 @@
-HANDOFF_SOURCE_DIR ?= build/eco
-HANDOFF_SOURCE_DB  ?= $(HANDOFF_SOURCE_DIR)/eco.odb
+HANDOFF_SOURCE_DIR ?= build/leakage
+HANDOFF_SOURCE_DB  ?= $(HANDOFF_SOURCE_DIR)/leakage.odb
 HANDOFF_SOURCE_GDS ?= $(HANDOFF_SOURCE_DIR)/final.gds
 HANDOFF_RCX        ?= build/kit/rcx_patterns.rules
 HANDOFF_DIR        ?= build/handoff
