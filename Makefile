@@ -3,11 +3,13 @@ export FLOW_HOME
 
 SIGNOFF_CONFIG := signoff/isq.toml
 SIGNOFF_ECO_CONFIG := signoff/isq_eco.toml
+SIGNOFF_LEAKAGE_CONFIG := signoff/isq_leakage.toml
 SIGNOFF_OUT := build/signoff
 # options of the whole runs, such as --record or -j N
 SIGNOFF_OPTIONS ?= -j 8
 
-.PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks eco-own-checks kit-update kit-update-cases
+.PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks eco-own-checks leakage-own-checks
+.PHONY: kit-update kit-update-cases
 .PHONY: clean readme-picture equivalence-placed
 
 all: pnr-place
@@ -23,6 +25,8 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
 include eco/eco_check.mk
+include tools/leakage.mk
+include leakage/checks.mk
 include tools/handoff.mk
 include tools/dft.mk
 
@@ -43,19 +47,22 @@ early: $(PNR_DIR)/place.checked
 floorplan-check: pnr-check
 
 # what every landing runs
-ci: bench coverage mutants kit-update-cases pnr-place equivalence-placed early floorplan-check
+ci: bench coverage mutants kit-update-cases leakage-measure-cases pnr-place equivalence-placed early floorplan-check
 
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
 
-# the whole sign-off from a clean checkout: every stage to GDS, the kit-update ECO and its hand-off views, the
-# sign-off command at both levels, and the project's own checks of what it does not measure
-signoff: pnr-final eco handoff
+# the whole sign-off from a clean checkout: every stage to GDS, the kit-update ECO, the leakage recovery on its
+# database and the hand-off views, the sign-off command at each level, and the project's own checks of what it
+# does not measure
+signoff: pnr-final eco leakage handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(SIGNOFF_LEAKAGE_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory leakage-own-checks || status=1; \
 	exit $$status
 
 own-checks: pnr-final
@@ -65,12 +72,23 @@ own-checks: pnr-final
 	$(MAKE) --no-print-directory x-check
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/final.v
 
-# the same on the ECO's database, with the ECO's own limits and the view check
-eco-own-checks: eco handoff
+# the same on the ECO's database, with the ECO's own limits
+eco-own-checks: eco
 	$(MAKE) --no-print-directory eco-reports
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/final.v
+
+# the same on the recovered database, with the swap's own limits, the leakage saving and the view check
+leakage-own-checks: leakage handoff
+	$(MAKE) --no-print-directory leakage-reports
+	$(MAKE) --no-print-directory leakage-check
+	$(MAKE) --no-print-directory leakage-check-cases
+	$(MAKE) --no-print-directory leakage-measure
+	$(MAKE) --no-print-directory leakage-gds-check
+	$(MAKE) --no-print-directory leakage-gds-check-cases
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(LEAKAGE_DIR)/final.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(LEAKAGE_DIR)/final.v
 
 # kit update: banned cells, layer RC and extraction rules with the raised capacitance
 kit-update: $(ECO_KIT_FILES)

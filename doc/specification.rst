@@ -730,3 +730,49 @@ built from its result. The design instantiates ``ICGx2`` in every clock-gate
 wrapper, and the smallest clock gate of the kit is ``ICGx1``, so no clock gate
 is replaced and the clock tree changes only by its wire capacitance. The
 records of the ECO's runs are in runs/.
+
+Leakage recovery
+----------------
+
+The block is placed 96 times on the product, so its standard-cell leakage
+counts 96 times over. After the kit update its cells are about 89% LVT and
+RVT and 10.8% SLVT, as the flow's repair chose them for the frozen design.
+In the kit's libraries an SLVT cell leaks about six times its LVT twin, which
+leaks about six times its RVT twin, and leakage at SS is about seven times that
+at TT. The SL, L and R flavours of a cell share footprint and pins, so a
+swap between them on the routed database moves no cell and changes no wire.
+Only the Vt implant layers of the GDS change.
+
+The leakage recovery is a script on the kit-update ECO's routed database
+(``leakage/``). It swaps a cell to a higher threshold where timing allows it:
+SLVT to LVT or RVT, and LVT to RVT, always to another flavour of the same cell
+and drive. No instance is added, removed or moved, and no wire, via or fill
+changes. The following limits apply.
+
+================================== ===========================================
+item                               limit
+================================== ===========================================
+setup slack at SS, every path,     at least 60 ps
+both modes
+hold slack at FF, every path,      at least 0
+both modes
+clock-tree buffers and clock gates keep their cells
+registers                          may change flavour
+banned cells of the kit update     barred in every flavour
+SLVT share of instances            at most 25%
+================================== ===========================================
+
+Timing is taken as sign-off takes it: each mode at SS and at FF, one corner a
+session, on the kit update's raised-capacitance extraction, with 35 ps and
+8 ps of uncertainty, a 5% derate and the port budgets from the mean clock
+arrival. The 60 ps floor is the setup reserve of the frozen design, of which
+the kit update spent 8 ps. It stays in place for two reasons. Both SRAM views
+are typical only, so every path through them is an estimate, and a later metal
+ECO needs room on the same paths.
+
+Swaps from SLVT to LVT are made first, because each saves about five times
+what a swap from LVT to RVT saves. Within each step the cells with the largest
+leakage gain go first. A swap stands only if every path through the cell and
+through the cells that drive it keeps the floor, and the whole design is timed
+again after every batch of swaps. A batch swap that leaves a path under the
+floor is taken back.

@@ -44,19 +44,6 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# hand-off views, committed and rebuilt by make handoff from this database
-[[rebuilt]]
-committed = "views/isq.lef"
-built = "build/handoff/isq.lef"
-
-[[rebuilt]]
-committed = "views/isq_*.lib"
-built = "build/handoff/isq_*.lib"
-
-[[rebuilt]]
-committed = "views/isq_pins.csv"
-built = "build/handoff/isq_pins.csv"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,111 @@
+include = "signoff/isq.limits.toml"
+design = "design.json"
+# the timing audit of each mode and corner took about an hour at 10,000 registers, past the default time-out
+patience = 3
+
+[files]
+synth = "build/synth/synth.v"
+def = "build/leakage/final.def"
+gds = "build/leakage/final.gds"
+
+# the kit update's extraction rules, with the raised wire capacitance
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/kit/rcx_patterns.rules"
+
+[frozen]
+start = "build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad",
+          "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "leakage is recovered on the kit-update ECO's routed database by swapping cells between the threshold-voltage flavours of one cell and drive, which share footprint and pins, so no cell, wire or via moves"
+
+# the swap adds, removes, moves and reroutes nothing, and keeps the setup reserve of the specification
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.060
+
+# hand-off views, committed and rebuilt by make handoff from this database
+[[rebuilt]]
+committed = "views/isq.lef"
+built = "build/handoff/isq.lef"
+
+[[rebuilt]]
+committed = "views/isq_*.lib"
+built = "build/handoff/isq_*.lib"
+
+[[rebuilt]]
+committed = "views/isq_pins.csv"
+built = "build/handoff/isq_pins.csv"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["model/fakeram7_64x21.sv"]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives each reset directly; the resets stay static while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge", "u_ring.fresh_copy", "u_core_reset.second"]
+reason = "toggles of the ring handshake and the core reset seen in the ring domain, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.source"]
+to = ["u_ring.core_copy"]
+reason = "the ring side loads the source word only while the handshake is idle, and the core captures it on the synchronized request toggle"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout netlist"
