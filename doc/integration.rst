@@ -2,13 +2,27 @@ Integration of the integer issue queue
 ======================================
 
 The block ``isq`` is handed to core integration as one hardened macro: the
-routed database of the kit-update ECO, its GDS, a LEF abstract, a Liberty
+routed database of the leakage recovery, its GDS, a LEF abstract, a Liberty
 timing model at each of the SS, TT and FF corners, the netlist, the
 parasitics, an SDC for each mode and the pin order. All of them are built by
-``make handoff`` from the ECO's routed database, which ``make`` rebuilds from
-the frozen design and the ECO stage. The LEF, the three Liberty models and the
-pin order are small text views and are committed in ``views/``; sign-off holds
-them equal to the views built in its own run.
+``make handoff`` from the recovered database, which ``make`` rebuilds from the
+frozen design, the kit-update ECO and the recovery stage. The LEF, the three
+Liberty models and the pin order are small text views and are committed in
+``views/``; sign-off holds them equal to the views built in its own run.
+
+Changes since release 1.0.1
+---------------------------
+
+Release 1.0.1 handed off the kit-update ECO's database. Release 1.1 hands off
+the database of the leakage recovery, which differs from it only in the Vt
+flavour of 11,303 standard cells: 3,317 from SLVT to LVT, 1,902 from SLVT to
+RVT and 6,084 from LVT to RVT, each to another flavour of the same cell and
+drive. No instance, pin, wire or via moved, and the clock-tree buffers and
+clock gates kept their cells. In the GDS only the Vt marker layers of those
+cells changed (97 for SLVT, 98 for LVT; RVT has none), as
+``scripts/gds_vt_diff.py`` finds in ``make leakage-own-checks``. The LEF
+abstract and the pin order are unchanged. The Liberty models changed, since
+the swapped cells are slower.
 
 Views
 -----
@@ -145,12 +159,12 @@ How the views were made and checked
 -----------------------------------
 
 ``make handoff`` writes the DEF, netlist, abstract and parasitics in one
-session of the router on the ECO's database, then a standalone SDC for each
+session of the router on the recovered database, then a standalone SDC for each
 mode, then a Liberty model for each corner, each in a session of its own.
 ``scripts/pin_order.py`` writes the pin order from the DEF.
 ``scripts/check_views.py`` holds the abstract to the DEF (size, pins, layers,
 shapes and obstructions), each Liberty model to the ports and clocks, the three
 corners to their order (every delay arc faster at FF than at TT, and at TT than
 at SS), and the pin order to a fresh one from the DEF. Sign-off's ``rebuilt``
-check, in the ECO's configuration, holds the committed views equal to those
-built in the same run.
+check, in the configuration of the recovered design (``isq_leakage``), holds
+the committed views equal to those built in the same run.

@@ -34,6 +34,11 @@ rel-eco     1054b04 sign-off     +67.5     0         +7.6     0          0     8
 drc-isq     d05058a DRC seeds    n/a       n/a       n/a      n/a        0     31 runs, PASS    ``drc.rst``
 drc-eco     8b7250c DRC seeds    n/a       n/a       n/a      n/a        0     14 runs, PASS    ``drc.rst``
 drc-eco101  b5e0cfa DRC seeds    n/a       n/a       n/a      n/a        0     4 runs, PASS     ``drc.rst``
+leak-1      (work)  Vt swap      +59.2     0         not run  n/a        n/a   56.3% leakage    ``leakage.rst``
+leak-2      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   57.5% leakage    ``leakage.rst``
+leak-3      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   58.6% leakage    ``leakage.rst``
+leak-4      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   59.8% leakage    ``leakage.rst``
+leak-rec    5428708 sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``leakage.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
@@ -58,3 +63,10 @@ wire capacitance. eco-101 is the ECO that changes only the banned instances, wit
 with the release bars in a clean checkout, release 1.0.1. drc-isq and drc-eco are sign-off's drc on the layouts of
 release 1.0, the whole run and further seeds (31 and 14 runs, each on 44 of
 the 216 windows), and drc-eco101 four seeds on the ECO of release 1.0.1. Their records are in ``drc.rst``.
+
+The leak rows are trials of the leakage recovery on the ECO of release 1.0.1,
+each measured by the stage's own timing at SS and FF and by
+``scripts/leakage.py`` (standard-cell leakage saved at SS). leak-1 missed the
+60 ps floor; leak-4 is the stage as committed, and its swaps give the same DEF
+at 5428708. leak-rec is sign-off's whole run of the recovered design with
+``--record``.

@@ -34,3 +34,20 @@ isq_eco,setup_slack_ns,0.067459
 isq_eco,synth_cells,49770
 isq_eco,timed_endpoints,43752
 isq_eco,wire_length_um,479213
+isq_leakage,bench_dependent_issue_gap_cycles,1
+isq_leakage,bench_dispatch_per_cycle,4
+isq_leakage,bench_issue_latency_cycles,6
+isq_leakage,bench_issue_per_cycle,4
+isq_leakage,cell_area_um2,8881.99
+isq_leakage,core_area_um2,18662.4
+isq_leakage,die_area_um2,19894.1
+isq_leakage,excepted_endpoints,5834
+isq_leakage,exceptions,12
+isq_leakage,hold_slack_ns,0.006778
+isq_leakage,max_delays_ns,11.25
+isq_leakage,period_ns,1.25
+isq_leakage,power_mw,120.829
+isq_leakage,setup_slack_ns,0.061385
+isq_leakage,synth_cells,49770
+isq_leakage,timed_endpoints,43752
+isq_leakage,wire_length_um,479213

@@ -9,11 +9,14 @@ the destination tags of issued micro-ops and, speculatively, on two load
 ports with a cancel one cycle later. A register ring node sets a credit limit
 per queue and can turn speculative wakeup off. The block is one flat level,
 `isq`, with 17 SRAM macros (16 payload register files, one checkpoint memory).
+It is signed off three times over: as frozen, after the kit-update ECO, and
+after a leakage recovery that swaps cells of the ECO's database to a higher
+threshold voltage. The last is what core integration receives.
 
 ![Routed layout of the design](runs/layout.png)
 
-Routed layout of the kit-update ECO of release 1.0.1, built at commit b5e0cfa by
-`make readme-picture PNR_DIR=build/eco README_STAGE=final` (core 172.8 x 108.0 um):
+Routed layout of the leakage recovery, built at commit 5428708 by
+`make readme-picture PNR_DIR=build/leakage README_STAGE=final` (core 172.8 x 108.0 um):
 the rename strip and the checkpoint SRAM at the top, the four queue columns,
 the row of 16 payload SRAMs and the issue registers along the south edge.
 
@@ -36,57 +39,66 @@ A release is named by its commit on the main branch; no git tag marks it.
 |---|---|---|
 | 1.0 | 8ec3cf1 | First sign-off of the frozen design and its kit-update ECO, with the hand-off views in `views/`. Its figures come from the clean-checkout `make signoff` at 8b7250c, whose layouts, sign-off configurations and views 8ec3cf1 keeps. |
 | 1.0.1 | 1054b04 | The ECO's hold repair pads no endpoint that already meets hold, so the ECO changes only the 315 banned instances (release 1.0 had added 193 padding buffers); the views are rebuilt from it. Two tag-reuse cases after a flush join the bench. The project's own DRC of the windows that sign-off leaves out is dropped. |
+| 1.1 | not yet | Leakage recovery on the ECO's database, signed off as a third level (`isq_leakage`): 11,303 cells swapped to a higher Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower, every path with at least 60 ps of setup at SS; the hand-off views come from it. Its clean-checkout release run is still to be made. |
 
 ## Targets and results
 
-Both levels are signed off. One `make signoff SIGNOFF_OPTIONS="-j 8
---release"` in a clean checkout of commit 1054b04, with an empty `build/`,
-rebuilt both layouts, the ECO and the hand-off views and ended in SIGNOFF PASS
-under the release bars for the frozen design (`isq`, 29 checks) and for the
-kit-update ECO (`isq_eco`, 31 checks), and the project's own checks passed
-on both (runs/signoff.rst). Sign-off's drc runs the flow's deck on 44 of the
+The frozen design and the kit-update ECO are signed off. One `make signoff
+SIGNOFF_OPTIONS="-j 8 --release"` in a clean checkout of commit 1054b04, with
+an empty `build/`, rebuilt both layouts, the ECO and the hand-off views and
+ended in SIGNOFF PASS under the release bars for the frozen design (`isq`, 29
+checks) and for the kit-update ECO (`isq_eco`, 31 checks), and the project's
+own checks passed on both (runs/signoff.rst). The leakage recovery (`isq_leakage`)
+passed a whole sign-off run with `--record` (SIGNOFF PASS, 30 checks) on the
+database that commit 5428708 builds, and its own checks passed on it
+(runs/leakage.rst); its clean-checkout run with the release bars is still to
+be made. Sign-off's drc runs the flow's deck on 44 of the
 216 windows of each layout in a run, and passed with the markers of the rules
 that stock blocks also break counted and not judged. Further runs of its drc
 with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1
 and 14 on release 1.0's ECO layout (runs/drc.rst).
 
-The table gives each target for the frozen design (`isq`) and for the
-kit-update ECO (`isq_eco`) against the measured figure. Unless a row names
-another run, the figures come from that run at 1054b04; runs/signoff.csv
-holds the figures recorded for both levels (the ECO's by the run at
-b5e0cfa, which the release run's `record` check held them to). Both SRAM
-views are typical only, so timing, power and drop figures that touch them are
-estimates.
+The table gives each target for the frozen design (`isq`), the kit-update ECO
+(`isq_eco`) and the leakage recovery (`isq_leakage`) against the measured
+figure. Unless a row names another run, the figures of the first two come
+from the release run at 1054b04 and those of the third from the record run at
+5428708; runs/signoff.csv holds the figures recorded for the three levels (the
+ECO's by the run at b5e0cfa, which the release run's `record` check held them
+to). Both SRAM views are typical only, so timing, power and drop figures that
+touch them are estimates.
 
-| target | limit | frozen design | kit-update ECO |
-|---|---|---|---|
-| dispatched, issued per cycle, workload | at least 4 | 4.00, 4.00 | same RTL |
-| dispatch to issue, ready operands | at most 8 cycles | 6 | same RTL |
-| single-cycle producer to dependant | 1 cycle | 1 | same RTL |
-| cells, planned size | about 50,000 | 49,368 at QUEUE_DEPTH 17 (size check) | same netlist |
-| setup, SS, 1.25 ns | slack at least 0 | +75.1 ps | +67.5 ps |
-| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +75.1 ps (worst path, `fl_`) | +67.5 ps (raised capacitance) |
-| setup, shift mode, 10 ns | slack at least 0 | +5.45 ns | +5.45 ns |
-| hold, FF | slack at least 0 | +6.0 ps | +7.6 ps |
-| uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) |
-| outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) |
-| starting utilization | 48% | 48.08% at the start, 57.01% final | 56.94% final |
-| aspect ratio | 1.6:1 | 1.600 (core) | unchanged |
-| SLVT share of instances | at most 25% | 10.8% | 10.8% |
-| clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.5 ps, insertion 301.7 to 347.3 ps |
-| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
-| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass |
-| sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 31 seeded runs clean (runs/drc.rst) | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 4 seeded runs clean |
-| coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL |
-| scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush |
-| no unknown output after reset | none | 0 of 945 samples | same RTL |
-| banned instances | none | 315 before the ECO | 0 (315 replaced by xp5 cells) |
-| changed instances beyond replacements | at most 5% | | 0.00% (0 of 62,301); all changes 0.52% |
-| macros and pins moved | none | | none (frozen pins, pin order, placement) |
-| hand-off views | equal to the rebuilt ones | | LEF, 3 Liberty, pin order equal |
+| target | limit | frozen design | kit-update ECO | leakage recovery |
+|---|---|---|---|---|
+| dispatched, issued per cycle, workload | at least 4 | 4.00, 4.00 | same RTL | same RTL |
+| dispatch to issue, ready operands | at most 8 cycles | 6 | same RTL | same RTL |
+| single-cycle producer to dependant | 1 cycle | 1 | same RTL | same RTL |
+| cells, planned size | about 50,000 | 49,368 at QUEUE_DEPTH 17 (size check) | same netlist | same netlist |
+| setup, SS, 1.25 ns | slack at least 0 | +75.1 ps | +67.5 ps | +61.4 ps |
+| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +75.1 ps (worst path, `fl_`) | +67.5 ps (raised capacitance) | +61.4 ps (raised capacitance, worst path on the flag wakeup loop) |
+| setup, shift mode, 10 ns | slack at least 0 | +5.45 ns | +5.45 ns | +5.42 ns |
+| hold, FF | slack at least 0 | +6.0 ps | +7.6 ps | +6.8 ps |
+| uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) | met (sdc 21 of 21) |
+| outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) | unchanged (frozen outline) |
+| starting utilization | 48% | 48.08% at the start, 57.01% final | 56.94% final | 56.94% final (no cell added) |
+| aspect ratio | 1.6:1 | 1.600 (core) | unchanged | unchanged |
+| SLVT share of instances | at most 25% | 10.8% | 10.8% | 2.2% |
+| clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.5 ps, insertion 301.7 to 347.3 ps | 45.5 ps, insertion 301.7 to 347.3 ps (tree unchanged) |
+| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
+| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass | no wire changed, drc and lvs pass |
+| sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 31 seeded runs clean (runs/drc.rst) | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 4 seeded runs clean | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged |
+| coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL | same RTL |
+| scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush | same chains, all flush |
+| no unknown output after reset | none | 0 of 945 samples | same RTL | same RTL |
+| banned instances | none | 315 before the ECO | 0 (315 replaced by xp5 cells) | 0, none brought back in any Vt |
+| changed instances beyond replacements | at most 5% | | 0.00% (0 of 62,301); all changes 0.52% | only Vt swaps: 11,303 of 60,624, none added, removed or moved, 0 nets rerouted |
+| macros and pins moved | none | | none (frozen pins, pin order, placement) | none (frozen pins, pin order, placement, every routing and via layer) |
+| hand-off views | equal to the rebuilt ones | | LEF, 3 Liberty, pin order equal | LEF and pin order unchanged, 3 Liberty rebuilt, all equal |
+| standard-cell leakage, SS | at least 40% below 1.0.1 | | 749.2 uW | 301.4 uW, 59.8% lower (TT 68.1%, FF 68.6%) |
+| power, TT, workload | | | 121.17 mW | 120.83 mW |
 
 Runs and their records are in [runs/](runs/README.rst): the sign-off runs in
-runs/signoff.rst, the ECO in runs/kit_update.rst, the seeded DRC runs in
+runs/signoff.rst, the ECO in runs/kit_update.rst, the leakage recovery in
+runs/leakage.rst, the seeded DRC runs in
 runs/drc.rst, the bench cases of the second review in runs/review.rst. The
 views handed to core integration are described in doc/integration.rst.
 
@@ -110,14 +122,26 @@ Closed:
   raised capacitance, SIGNOFF PASS under the release bars
   (runs/kit_update.rst). The 193 buffers of release 1.0's ECO padded
   endpoints that already met hold and answered no miss.
-- Hand-off views built from the ECO by `make handoff`; the LEF, the three
-  Liberty models and the pin order are committed in `views/` and pass
-  sign-off's `rebuilt` check (doc/integration.rst).
-- The project's own checks on both levels: floorplan and scan targets, scan
+- Leakage recovery on the ECO's database: 11,303 cells swapped to a higher
+  Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower
+  (749.2 to 301.4 uW), +61.4 ps setup at SS and +6.8 ps hold at FF, no cell,
+  wire or via moved; SIGNOFF PASS with `--record` (runs/leakage.rst).
+- Hand-off views built from the recovered database; LEF and pin order
+  unchanged, Liberty models rebuilt.
+- The project's own checks on all levels: floorplan and scan targets, scan
   shift through every chain, four-state X check, SLVT share, skew and
-  insertion delay, equivalence of the final netlists, the ECO's limits.
+  insertion delay, equivalence of the final netlists, the ECO's limits, and
+  on the recovered design the swap check, the GDS layer check and the
+  leakage measurement.
 
 Open:
+- Release 1.1: the clean-checkout `make signoff` with the release bars on
+  all three levels is still to be run.
+- Leakage recovery: most SLVT and LVT cells left sit on the flag and source
+  wakeup loop within 10 ps of the 60 ps floor, which keeps them. The stage's
+  check of each swap on its own paths missed changes that timing of the
+  whole design found, for a cause in the router's incremental timing that
+  was not traced; batches timed whole stand in for it (runs/leakage.rst).
 - DRC: sign-off's drc checks a sample of the windows, 44 of the 216 of each
   layout in a run. The router's own check (0 markers) is the only check of
   the rest. Seeded runs of sign-off's drc add other windows (31 on the frozen
@@ -154,18 +178,19 @@ It runs `make ci`: sign-off's lock, design and bench checks, mutants, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 equivalence of the placed netlist with the RTL, sign-off's early run on the
-placed design and the floorplan and scan check, and the kit-update script on
-its bad inputs. Other targets: `make synth`, `make pnr-place`, `make
+placed design and the floorplan and scan check, the kit-update script on
+its bad inputs and the leakage measurement on its bad inputs. Other targets: `make synth`, `make pnr-place`, `make
 pnr-report`, `make scan-flush`, `make x-check`, `make kit-update`, `make eco`,
-`make eco-check`, `make handoff`, `make handoff-views` and `make signoff`,
-which rebuilds both levels from a clean checkout and runs the sign-off and the
-project's own checks on each. A stage is redone when the content of its
+`make eco-check`, `make leakage`, `make leakage-check`, `make
+leakage-measure`, `make handoff`, `make handoff-views` and `make signoff`,
+which rebuilds the three levels from a clean checkout and runs the sign-off
+and the project's own checks on each. A stage is redone when the content of its
 inputs changes (tools/README.rst).
 
 The project needs the installed `signoff` command (the sign-off), the four
 design tools named in [tools/README.rst](tools/README.rst),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, KLayout
-and Python 3. `build/` holds every result and is rebuilt from the committed
+and Python 3 (with the klayout module for the GDS check). `build/` holds every result and is rebuilt from the committed
 files.
 
 ## Layout of the repository
@@ -182,6 +207,7 @@ files.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `eco/` | the kit-update ECO on the frozen database |
+| `leakage/` | the leakage recovery on the ECO's database, its timing and its own checks |
 | `views/` | hand-off views: LEF, Liberty at SS, TT and FF, pin order (generated) |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | run table and records |
