@@ -142,8 +142,10 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, each 16 stripes of 1.6 µm
 on M9 across the whole height. The core's grid joins them from above on M9.
 Static IR drop from the M9 pins down is 1.56% (10.9 mV) on VSS and 1.13% on
-VDD with the ECO, an estimate because the SRAMs count at their specified
-power, within the specification's 3%. The drop of the core's grid above the
+VDD in the recovered design, as in the ECO, an estimate because the SRAMs
+count at their specified power, within the specification's 3%. The recovery
+lowered the power on the workload at TT from 121.17 to 120.83 mW, most of
+which is the SRAMs' own. The drop of the core's grid above the
 M9 pins adds to it, so the core's grid may use at most the rest of the 3%, 1.44% of the supply on the worse rail.
 
 Estimates
