@@ -39,6 +39,7 @@ leak-2      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   5
 leak-3      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   58.6% leakage    ``leakage.rst``
 leak-4      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   59.8% leakage    ``leakage.rst``
 leak-rec    5428708 sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``leakage.rst``
+drc-leak    5428708 DRC seeds    n/a       n/a       n/a      n/a        0     4 runs, PASS     ``drc.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
@@ -69,4 +70,4 @@ each measured by the stage's own timing at SS and FF and by
 ``scripts/leakage.py`` (standard-cell leakage saved at SS). leak-1 missed the
 60 ps floor; leak-4 is the stage as committed, and its swaps give the same DEF
 at 5428708. leak-rec is sign-off's whole run of the recovered design with
-``--record``.
+``--record``, and drc-leak four runs of its drc with the seeds of drc-eco101.

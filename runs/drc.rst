@@ -102,3 +102,25 @@ seed 3                          PASS    0                  38,445
 seed 7                          PASS    0                  36,788
 seed 10                         PASS    0                  35,783
 =============================== ======= ================== ==================
+
+Leakage recovery of release 1.1
+-------------------------------
+
+The recovered layout differs from the ECO of release 1.0.1 only in the Vt
+marker layers of the swapped cells. It was checked by its record run, which
+checks the same 44 windows as the ECO's whole runs, and by runs of
+``signoff run signoff/isq_leakage.toml --only drc --seed N`` with the ECO's
+four other seeds on the layout that the record run judged (the same DEF as
+the release run's). Each count of markers in the stock rules equals the
+ECO's in the same windows.
+
+=============================== ======= ================== ==================
+run                             verdict markers outside    markers in the
+                                        the stock rules    stock rules
+=============================== ======= ================== ==================
+record run at 5428708           PASS    0                  37,140
+seed 2                          PASS    0                  36,558
+seed 3                          PASS    0                  38,445
+seed 7                          PASS    0                  36,788
+seed 10                         PASS    0                  35,783
+=============================== ======= ================== ==================

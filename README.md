@@ -55,8 +55,8 @@ database that commit 5428708 builds, and its own checks passed on it
 be made. Sign-off's drc runs the flow's deck on 44 of the
 216 windows of each layout in a run, and passed with the markers of the rules
 that stock blocks also break counted and not judged. Further runs of its drc
-with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1
-and 14 on release 1.0's ECO layout (runs/drc.rst).
+with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1,
+4 on the leakage recovery and 14 on release 1.0's ECO layout (runs/drc.rst).
 
 The table gives each target for the frozen design (`isq`), the kit-update ECO
 (`isq_eco`) and the leakage recovery (`isq_leakage`) against the measured
@@ -85,7 +85,7 @@ touch them are estimates.
 | clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.5 ps, insertion 301.7 to 347.3 ps | 45.5 ps, insertion 301.7 to 347.3 ps (tree unchanged) |
 | static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
 | routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass | no wire changed, drc and lvs pass |
-| sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 31 seeded runs clean (runs/drc.rst) | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 4 seeded runs clean | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged |
+| sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 31 seeded runs clean (runs/drc.rst) | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 4 seeded runs clean | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 4 seeded runs clean |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL | same RTL |
 | scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush | same chains, all flush |
 | no unknown output after reset | none | 0 of 945 samples | same RTL | same RTL |
@@ -145,7 +145,8 @@ Open:
 - DRC: sign-off's drc checks a sample of the windows, 44 of the 216 of each
   layout in a run. The router's own check (0 markers) is the only check of
   the rest. Seeded runs of sign-off's drc add other windows (31 on the frozen
-  layout, 4 on the ECO of 1.0.1, 14 on release 1.0's ECO layout).
+  layout, 4 on the ECO of 1.0.1, 4 on the leakage recovery, 14 on release
+  1.0's ECO layout).
 - One mutant survives (`byte_differ` stuck at 1 in `isq_age_compare`, in an
   entry's flush compare). It changes the result only for an entry whose
   `rob_id` equals the flushed branch's in its low eight bits. The branch has
