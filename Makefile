@@ -26,6 +26,7 @@ include tools/pnr.mk
 include tools/eco.mk
 include eco/eco_check.mk
 include tools/leakage.mk
+include tools/leakage_probe.mk
 include leakage/checks.mk
 include tools/handoff.mk
 include tools/dft.mk
