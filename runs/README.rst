@@ -40,6 +40,7 @@ leak-3      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   5
 leak-4      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   59.8% leakage    ``leakage.rst``
 leak-rec    5428708 sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``leakage.rst``
 drc-leak    5428708 DRC seeds    n/a       n/a       n/a      n/a        0     4 runs, PASS     ``drc.rst``
+leak-probe  7789212 probe        +61.0     0         n/a      n/a        n/a   3 misses traced  ``leakage.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
@@ -71,3 +72,8 @@ each measured by the stage's own timing at SS and FF and by
 60 ps floor; leak-4 is the stage as committed, and its swaps give the same DEF
 at 5428708. leak-rec is sign-off's whole run of the recovered design with
 ``--record``, and drc-leak four runs of its drc with the seeds of drc-eco101.
+leak-probe is ``make leakage-probe`` on the build of the clean-checkout run of
+bcf8f5c: the stage's swaps replayed give the same slack incrementally as with
+every delay recomputed, and the first three swaps that passed the local check
+and still broke the floor each drive a side input of a cell on the worst
+path.

@@ -133,6 +133,48 @@ go back to their first cell, and after those the swaps that load its nets. A
 second round, in batches of 20, tries again every instance that is still SLVT
 or LVT.
 
+Why the check on a cell's own paths misses
+------------------------------------------
+
+``make leakage-probe`` (``leakage/probe.tcl``), run at commit 7789212 on the
+build of the clean-checkout run of commit bcf8f5c, settles it. Its first part
+replays the stage's 11,303 swaps one at a time with the stage's queries, then
+recomputes every delay::
+
+    11303 swaps replayed; worst setup 61.00 ps incremental, 61.00 ps with every delay recomputed
+    2811 endpoints under 200 ps; 0 differ by more than 0.05 ps; largest difference 0.00 ps
+
+so the router's incremental timing is exact, and not the cause. Its second part
+repeats the stage's first step with the whole design timed after each swap,
+and stops at the first three swaps that pass the check and still take the
+worst slack under 61 ps::
+
+    case 1, try 2220: rebuffer5753 INVx4_ASAP7_75t_SL to INVx4_ASAP7_75t_L
+      worst setup 61.47 to 60.99 ps; the local check read 70.24 ps on 2 pins
+      worst path to u_queue0.g_entry[15].src_ready[1]$_DFF_P_/D; the swapped cell on it: no
+      the swapped cell drives a side input of the path: remap6874/A1 (the path leaves by remap6874/Y)
+    case 2, try 3506: u_core_reset/rebuffer4325 INVx3_ASAP7_75t_SL to INVx3_ASAP7_75t_L
+      worst setup 61.01 to 60.98 ps; the local check read 480.69 ps on 2 pins
+      the swapped cell drives a side input of the path: remap8325/A (the path leaves by remap8325/Y)
+    case 3, try 5252: remap8941 AO22x1_ASAP7_75t_SL to AO22x1_ASAP7_75t_L
+      worst setup 61.05 to 60.98 ps; the local check read 107.75 ps on 5 pins
+      the swapped cell drives a side input of the path: remap6976/A (the path leaves by remap6976/Y)
+
+In each case the swapped cell drives another input of a cell on the worst
+path, and the path passes neither the swapped cell nor its driver. The timer
+keeps one worst transition time for each pin, the largest over every arc into
+it whatever that arc's arrival. The slower transition of the swapped cell's
+output raises the worst transition at the shared cell's output, and the worst
+path, which arrives through another input, takes it downstream. In case 1 the
+falling transition at ``remap6874/Y`` rose from 57.44 to 59.98 ps with that
+cell's own delay unchanged (27.84 ps), and the next buffer's delay rose from
+47.71 to 48.17 ps; the path lost 0.48 ps. In case 2 a reset buffer with
+480 ps of slack cost the ``fl_rob_id`` path to queue 2's issue clock gate
+0.02 ps in the same way. Sign-off's timer keeps transitions the same way, so
+the misses are real for sign-off. A check that also watched the output pins
+of the cells that the swapped cell drives would see them; the stage of release
+1.1 does not, and leaves them to the batches, which took back 200 swaps.
+
 ======= =================================================== ========= ======== ============
 trial   change                                              setup SS  saving   result
 ======= =================================================== ========= ======== ============
@@ -219,10 +261,13 @@ check                              result
 What failed or went unchecked
 -----------------------------
 
-- The check of each swap on its own paths misses changes that sign-off's
-  timing of the whole design then finds; the cause in the router's
-  incremental timing was not traced. The batches and the timing sessions
-  after the stage stand in for it.
+- The check of each swap on its own paths misses changes that the timing
+  of the whole design then finds: a swap slows the transition on a side input
+  of a cell on a critical path, and the timer's worst transition at that
+  cell's output carries it down the path (``make leakage-probe``, above).
+  The stage does not watch the outputs of the cells that a swapped cell
+  drives; the batches and the timing sessions after the stage stand in for
+  that, and how much more a wider check would save was not measured.
 - The stage times TT only through sign-off.
 - Both SRAM views are typical only, so the paths through them, and the
   macros' leakage, are estimates.

@@ -139,9 +139,11 @@ Open:
   all three levels is still to be run.
 - Leakage recovery: most SLVT and LVT cells left sit on the flag and source
   wakeup loop within 10 ps of the 60 ps floor, which keeps them. The stage's
-  check of each swap on its own paths missed changes that timing of the
-  whole design found, for a cause in the router's incremental timing that
-  was not traced; batches timed whole stand in for it (runs/leakage.rst).
+  check of each swap on its own paths misses a swap that slows the
+  transition on a side input of a cell on a critical path, since the timer
+  carries the worst transition at that cell's output down the path (traced
+  by `make leakage-probe`); batches timed whole stand in for a wider check,
+  and what a wider check would save was not measured (runs/leakage.rst).
 - DRC: sign-off's drc checks a sample of the windows, 44 of the 216 of each
   layout in a run. The router's own check (0 markers) is the only check of
   the rest. Seeded runs of sign-off's drc add other windows (31 on the frozen
@@ -182,7 +184,7 @@ equivalence of the placed netlist with the RTL, sign-off's early run on the
 placed design and the floorplan and scan check, the kit-update script on
 its bad inputs and the leakage measurement on its bad inputs. Other targets: `make synth`, `make pnr-place`, `make
 pnr-report`, `make scan-flush`, `make x-check`, `make kit-update`, `make eco`,
-`make eco-check`, `make leakage`, `make leakage-check`, `make
+`make eco-check`, `make leakage`, `make leakage-check`, `make leakage-probe`, `make
 leakage-measure`, `make handoff`, `make handoff-views` and `make signoff`,
 which rebuilds the three levels from a clean checkout and runs the sign-off
 and the project's own checks on each. A stage is redone when the content of its
