@@ -38,6 +38,7 @@ leak-1      (work)  Vt swap      +59.2     0         not run  n/a        n/a   5
 leak-2      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   57.5% leakage    ``leakage.rst``
 leak-3      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   58.6% leakage    ``leakage.rst``
 leak-4      (work)  Vt swap      +61.0     0         +7.5     n/a        n/a   59.8% leakage    ``leakage.rst``
+leak-5      (work)  Vt swap      +61.0     0         not run  n/a        n/a   59.9% leakage    ``leakage.rst``
 leak-rec    5428708 sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``leakage.rst``
 drc-leak    5428708 DRC seeds    n/a       n/a       n/a      n/a        0     4 runs, PASS     ``drc.rst``
 leak-probe  7789212 probe        +61.0     0         n/a      n/a        n/a   3 misses traced  ``leakage.rst``
@@ -70,7 +71,9 @@ The leak rows are trials of the leakage recovery on the ECO of release 1.0.1,
 each measured by the stage's own timing at SS and FF and by
 ``scripts/leakage.py`` (standard-cell leakage saved at SS). leak-1 missed the
 60 ps floor; leak-4 is the stage as committed, and its swaps give the same DEF
-at 5428708. leak-rec is sign-off's whole run of the recovered design with
+at 5428708. leak-5 is the committed stage with a wider local check (the
+outputs of the cells that a swapped cell drives), run after the probe and not
+adopted. leak-rec is sign-off's whole run of the recovered design with
 ``--record``, and drc-leak four runs of its drc with the seeds of drc-eco101.
 leak-probe is ``make leakage-probe`` on the build of the clean-checkout run of
 bcf8f5c: the stage's swaps replayed give the same slack incrementally as with

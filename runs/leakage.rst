@@ -133,6 +133,30 @@ go back to their first cell, and after those the swaps that load its nets. A
 second round, in batches of 20, tries again every instance that is still SLVT
 or LVT.
 
+======= =================================================== ========= ======== ============
+trial   change                                              setup SS  saving   result
+======= =================================================== ========= ======== ============
+1       swap check per cell, registers and scan buffers     59.2 ps   56.3%    under the
+        kept                                                                   floor
+2       whole design timed every 200 swaps, registers       61.0 ps   57.5%    met
+        swapped
+3       second round in batches of 20                       61.0 ps   58.6%    met
+4       scan buffers swapped                                61.0 ps   59.8%    met, kept
+5       outputs of the cells that a swapped cell drives     61.0 ps   59.9%    met, not
+        watched too (after the probe below)                                    adopted
+======= =================================================== ========= ======== ============
+
+The first round took 5,230 of 6,534 SLVT cells to LVT; 1,261 were refused by
+the check on their own paths and 43 were taken back in the batches. It then
+took 7,772 of 14,903 LVT cells to RVT, with 6,974 refused and 157 taken back.
+The second round added 122 and 87. Trial 2 also ran into 76 instances that an
+earlier take-back had returned to SLVT while they waited in the LVT step, and
+the stage tried to give them a cell that does not exist. The stage now skips
+such an instance and stops if a cell does not take its new master.
+
+The stage takes 6 to 9 minutes on four threads. Two runs of trial 4, before and
+after a guard against banned cells was added, gave the same DEF.
+
 Why the check on a cell's own paths misses
 ------------------------------------------
 
@@ -161,41 +185,29 @@ worst slack under 61 ps::
       the swapped cell drives a side input of the path: remap6976/A (the path leaves by remap6976/Y)
 
 In each case the swapped cell drives another input of a cell on the worst
-path, and the path passes neither the swapped cell nor its driver. The timer
-keeps one worst transition time for each pin, the largest over every arc into
-it whatever that arc's arrival. The slower transition of the swapped cell's
+path, and the path passes neither the swapped cell nor its driver. The
+router's timer keeps one worst transition time for each pin, the largest over
+every arc into it whatever that arc's arrival, as case 1 shows. The slower transition of the swapped cell's
 output raises the worst transition at the shared cell's output, and the worst
 path, which arrives through another input, takes it downstream. In case 1 the
 falling transition at ``remap6874/Y`` rose from 57.44 to 59.98 ps with that
 cell's own delay unchanged (27.84 ps), and the next buffer's delay rose from
 47.71 to 48.17 ps; the path lost 0.48 ps. In case 2 a reset buffer with
 480 ps of slack cost the ``fl_rob_id`` path to queue 2's issue clock gate
-0.02 ps in the same way. Sign-off's timer keeps transitions the same way, so
-the misses are real for sign-off. A check that also watched the output pins
+0.02 ps in the same way. Whether sign-off's timer keeps transitions the same
+way was not checked; its worst setup on the recovered design (+61.4 ps) lies
+0.4 ps from the stage's. A check that also watched the output pins
 of the cells that the swapped cell drives would see them; the stage of release
 1.1 does not, and leaves them to the batches, which took back 200 swaps.
 
-======= =================================================== ========= ======== ============
-trial   change                                              setup SS  saving   result
-======= =================================================== ========= ======== ============
-1       swap check per cell, registers and scan buffers     59.2 ps   56.3%    under the
-        kept                                                                   floor
-2       whole design timed every 200 swaps, registers       61.0 ps   57.5%    met
-        swapped
-3       second round in batches of 20                       61.0 ps   58.6%    met
-4       scan buffers swapped                                61.0 ps   59.8%    met, kept
-======= =================================================== ========= ======== ============
-
-The first round took 5,230 of 6,534 SLVT cells to LVT; 1,261 were refused by
-the check on their own paths and 43 were taken back in the batches. It then
-took 7,772 of 14,903 LVT cells to RVT, with 6,974 refused and 157 taken back.
-The second round added 122 and 87. Trial 2 also ran into 76 instances that an
-earlier take-back had returned to SLVT while they waited in the LVT step, and
-the stage tried to give them a cell that does not exist. The stage now skips
-such an instance and stops if a cell does not take its new master.
-
-The stage takes 6 to 9 minutes on four threads. Two runs of trial 4, before and
-after a guard against banned cells was added, gave the same DEF.
+Trial 5 (leak-5 in the run table) ran the stage on the same ECO database with
+that wider check, the output pins of every cell on the swapped cell's output
+nets added to those watched, and nothing else changed. The batches then took
+back 74 swaps in place of 200 (none in the SLVT steps), 11,164 swaps stood in
+place of 11,303, and the stage's worst setup at SS was again 61.0 ps.
+``scripts/leakage.py`` read 300.16 uW at SS, 59.94% below the ECO, against
+301.36 uW (59.77%) for the committed stage: 1.2 uW more. The trial's database
+was not timed by sign-off, and the committed stage was kept for release 1.1.
 
 What limits further recovery
 ----------------------------
@@ -267,7 +279,8 @@ What failed or went unchecked
   cell's output carries it down the path (``make leakage-probe``, above).
   The stage does not watch the outputs of the cells that a swapped cell
   drives; the batches and the timing sessions after the stage stand in for
-  that, and how much more a wider check would save was not measured.
+  that. A trial with that wider check saved 1.2 uW more at SS (trial 5) and
+  was not timed by sign-off or adopted.
 - The stage times TT only through sign-off.
 - Both SRAM views are typical only, so the paths through them, and the
   macros' leakage, are estimates.

@@ -142,8 +142,9 @@ Open:
   check of each swap on its own paths misses a swap that slows the
   transition on a side input of a cell on a critical path, since the timer
   carries the worst transition at that cell's output down the path (traced
-  by `make leakage-probe`); batches timed whole stand in for a wider check,
-  and what a wider check would save was not measured (runs/leakage.rst).
+  by `make leakage-probe`); batches timed whole stand in for a wider check.
+  A trial with the wider check saved 1.2 uW more at SS (59.94% against
+  59.77%) and was not adopted for 1.1 (runs/leakage.rst).
 - DRC: sign-off's drc checks a sample of the windows, 44 of the 216 of each
   layout in a run. The router's own check (0 markers) is the only check of
   the rest. Seeded runs of sign-off's drc add other windows (31 on the frozen
