@@ -136,6 +136,15 @@ the SDC. The early arcs are stored as separate arcs with the condition
 ``1'b1``; OpenSTA takes the larger for late and the smaller for early
 analysis. No model is written for ``shift``, which the SDC alone describes.
 
+Hold inside the block has little room: its worst hold slack at FF is +6.8 ps
+in the sign-off of the recovered design (``isq_leakage``, run with
+``--record``), on the path from the input ``disp_imm[18]`` into the dispatch
+stage's first register, which rests on the SDC's input delay. The
+model does not show how the top's own clock and input drivers change hold
+inside the block, so the top times hold flat as well, with ``isq.v`` and
+``isq.spef`` in place of the model, and keeps the block's hold at or above 0
+there.
+
 Power
 -----
 
