@@ -42,6 +42,9 @@ leak-5      (work)  Vt swap      +61.0     0         not run  n/a        n/a   5
 leak-rec    5428708 sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``leakage.rst``
 drc-leak    5428708 DRC seeds    n/a       n/a       n/a      n/a        0     4 runs, PASS     ``drc.rst``
 leak-probe  7789212 probe        +61.0     0         n/a      n/a        n/a   3 misses traced  ``leakage.rst``
+rel11-isq   bcf8f5c sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
+rel11-eco   bcf8f5c sign-off     +67.5     0         +7.6     0          0     8,882.0 um2      ``signoff.rst``
+rel11-leak  bcf8f5c sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``signoff.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 Rows marked "(work)" ran on a working state of the RTL before it was
@@ -79,4 +82,5 @@ leak-probe is ``make leakage-probe`` on the build of the clean-checkout run of
 bcf8f5c: the stage's swaps replayed give the same slack incrementally as with
 every delay recomputed, and the first three swaps that passed the local check
 and still broke the floor each drive a side input of a cell on the worst
-path.
+path. rel11-isq, rel11-eco and rel11-leak are the three levels of one ``make
+signoff`` with the release bars in a clean checkout, release 1.1.

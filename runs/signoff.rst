@@ -7,6 +7,55 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release 1.1: clean checkout at commit bcf8f5c, release bars
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS="-j 8 --release"`` in a fresh clone of commit
+bcf8f5c with an empty ``build/``, on a machine that had none of the earlier
+builds, rebuilt synthesis, the layout, the kit update, the ECO, the leakage
+recovery and the hand-off views (21 minutes), then ran the whole sign-off of
+each level under the release bars and the project's own checks on each. It
+took 4 hours 8 minutes, of which the three levels' sign-off runs took 56, 62
+and 102 minutes; during the first of them a probe of the leakage stage and a
+trial of it ran beside it on four threads. The last lines of the three
+levels::
+
+    SIGNOFF PASS isq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS isq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS isq_leakage: 31 passed; not applicable: antenna, levels, faults
+
+``record`` passed on each level against ``signoff.csv`` (19 figures of
+``isq``, 20 of ``isq_eco``, 19 of ``isq_leakage``), and ``rebuilt`` on
+``isq_leakage`` found the committed views equal to those built in the run.
+The recovered design's figures equal those of its record run at 5428708:
+setup +61.4 ps at SS (+213.5 TT, +289.2 FF, shift +5,420.3 ps), hold +6.8 ps
+at FF, 11,303 cells resized and none added, removed or moved, 0 nets
+rerouted, 120.83 mW, leakage 2.22 mW, drop 1.56%, and 37,140 stock-rule
+markers in the drc sample. The stage's own log gave the same counts as at
+5428708 (5,230 and 7,772 swaps in the first round, 122 and 87 in the second,
+worst setup 61.0 ps). The record run's build did not survive the change of
+machine, so its DEFs could not be compared byte for byte with these. The
+SHA-256 digests of this run's results, for later runs to compare::
+
+    f01c6ba83599bdf774e1d0d1de3bbcf1a6abf4e65bc9b6005ce42feed7a0b5e5  pnr/final.def
+    dbaaa7856fb1ff4eb7b275d0574ba00515981d42be529b78edc7f40ffa044cf7  eco/final.def
+    0494a485a998b3898dd10a42c461474b240bc2f5de1fccd2a8ef053f2e73751c  leakage/final.def
+    a97e0eb2d20f70d1f9e08dd4349551a41d9f9821958e3a4838665bde2e464256  pnr/final.gds
+    07cb5579aef309dd18884a8d0447c161e04d324cf45886ed00adbc3815038728  eco/final.gds
+    9fc3286465aae729173e7e884a12cf1564a47d1347a91750319d9caa3e62e073  leakage/final.gds
+
+The project's own checks passed on all three levels: floorplan and scan
+targets (48.08%, 1.600, 8 chains), SLVT share (10.8%, 10.8%, 2.2%), skew and
+insertion delay (43.8 ps and 297.6 to 341.4 ps on the frozen layout, 45.5 ps
+and 301.7 to 347.3 ps on the ECO and the recovered layout), scan flush
+through the 8 chains of each netlist, the X check of the RTL (0 unknown in 945
+samples), equivalence of each final netlist with the RTL (three EQUIVALENT
+verdicts), the ECO's limits (0 banned instances, 0.00% changed beyond the
+replacements), and on the recovered design the swap check and its five bad
+copies, the leakage measurement (301.36 against 749.18 uW at SS, 59.77%), the
+GDS layer check (11,303 placements of another flavour, no other change) and
+its failing case.
+
 Release 1.0.1: clean checkout at commit 1054b04, release bars
 --------------------------------------------------------------
 

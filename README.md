@@ -39,20 +39,18 @@ A release is named by its commit on the main branch; no git tag marks it.
 |---|---|---|
 | 1.0 | 8ec3cf1 | First sign-off of the frozen design and its kit-update ECO, with the hand-off views in `views/`. Its figures come from the clean-checkout `make signoff` at 8b7250c, whose layouts, sign-off configurations and views 8ec3cf1 keeps. |
 | 1.0.1 | 1054b04 | The ECO's hold repair pads no endpoint that already meets hold, so the ECO changes only the 315 banned instances (release 1.0 had added 193 padding buffers); the views are rebuilt from it. Two tag-reuse cases after a flush join the bench. The project's own DRC of the windows that sign-off leaves out is dropped. |
-| 1.1 | not yet | Leakage recovery on the ECO's database, signed off as a third level (`isq_leakage`): 11,303 cells swapped to a higher Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower, every path with at least 60 ps of setup at SS; the hand-off views come from it. Its clean-checkout release run is still to be made. |
+| 1.1 | bcf8f5c | Leakage recovery on the ECO's database, signed off as a third level (`isq_leakage`): 11,303 cells swapped to a higher Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower, every path with at least 60 ps of setup at SS; the hand-off views come from it. Its figures come from the clean-checkout `make signoff` with the release bars at bcf8f5c, on all three levels. |
 
 ## Targets and results
 
-The frozen design and the kit-update ECO are signed off. One `make signoff
-SIGNOFF_OPTIONS="-j 8 --release"` in a clean checkout of commit 1054b04, with
-an empty `build/`, rebuilt both layouts, the ECO and the hand-off views and
-ended in SIGNOFF PASS under the release bars for the frozen design (`isq`, 29
-checks) and for the kit-update ECO (`isq_eco`, 31 checks), and the project's
-own checks passed on both (runs/signoff.rst). The leakage recovery (`isq_leakage`)
-passed a whole sign-off run with `--record` (SIGNOFF PASS, 30 checks) on the
-database that commit 5428708 builds, and its own checks passed on it
-(runs/leakage.rst); its clean-checkout run with the release bars is still to
-be made. Sign-off's drc runs the flow's deck on 44 of the
+The frozen design, the kit-update ECO and the leakage recovery are signed
+off. One `make signoff SIGNOFF_OPTIONS="-j 8 --release"` in a clean checkout
+of commit bcf8f5c (release 1.1), with an empty `build/`, rebuilt the layout,
+the ECO, the leakage recovery and the hand-off views and ended in SIGNOFF PASS
+under the release bars for the frozen design (`isq`, 29 checks), the
+kit-update ECO (`isq_eco`, 30 checks) and the leakage recovery
+(`isq_leakage`, 31 checks), and the project's own checks passed on all three
+(runs/signoff.rst). Sign-off's drc runs the flow's deck on 44 of the
 216 windows of each layout in a run, and passed with the markers of the rules
 that stock blocks also break counted and not judged. Further runs of its drc
 with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1,
@@ -60,11 +58,11 @@ with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1,
 
 The table gives each target for the frozen design (`isq`), the kit-update ECO
 (`isq_eco`) and the leakage recovery (`isq_leakage`) against the measured
-figure. Unless a row names another run, the figures of the first two come
-from the release run at 1054b04 and those of the third from the record run at
-5428708; runs/signoff.csv holds the figures recorded for the three levels (the
-ECO's by the run at b5e0cfa, which the release run's `record` check held them
-to). Both SRAM views are typical only, so timing, power and drop figures that
+figure. Unless a row names another run, the figures come from the release
+run at bcf8f5c; runs/signoff.csv holds the figures recorded for the three
+levels (the frozen design's by release 1.0, the ECO's by the run at b5e0cfa,
+the recovery's by the run at 5428708), which that run's `record` check held
+them to. Both SRAM views are typical only, so timing, power and drop figures that
 touch them are estimates.
 
 | target | limit | frozen design | kit-update ECO | leakage recovery |
@@ -114,8 +112,8 @@ Closed:
   load); coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20.
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, power grid, scan swap and stitch, clock tree, routing, fill and GDS.
-- Sign-off of the frozen design: SIGNOFF PASS under the release bars in the
-  clean-checkout run of release 1.0.1 (runs/signoff.rst).
+- Sign-off of all three levels: SIGNOFF PASS under the release bars in the
+  clean-checkout run of release 1.1 at bcf8f5c (runs/signoff.rst).
 - Kit-update ECO: the banned cells and the raised capacitance derived from the
   installed kit, all 315 banned instances replaced and no other instance
   changed, no macro or pin moved, +67.5 ps setup and +7.6 ps hold at the
@@ -125,7 +123,7 @@ Closed:
 - Leakage recovery on the ECO's database: 11,303 cells swapped to a higher
   Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower
   (749.2 to 301.4 uW), +61.4 ps setup at SS and +6.8 ps hold at FF, no cell,
-  wire or via moved; SIGNOFF PASS with `--record` (runs/leakage.rst).
+  wire or via moved; SIGNOFF PASS under the release bars (runs/leakage.rst).
 - Hand-off views built from the recovered database; LEF and pin order
   unchanged, Liberty models rebuilt.
 - The project's own checks on all levels: floorplan and scan targets, scan
@@ -135,8 +133,6 @@ Closed:
   leakage measurement.
 
 Open:
-- Release 1.1: the clean-checkout `make signoff` with the release bars on
-  all three levels is still to be run.
 - Leakage recovery: most SLVT and LVT cells left sit on the flag and source
   wakeup loop within 10 ps of the 60 ps floor, which keeps them. The stage's
   check of each swap on its own paths misses a swap that slows the
