@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_OPTIONS ?= -j 8
 
 .PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks eco-own-checks leakage-own-checks
-.PHONY: kit-update kit-update-cases
+.PHONY: kit-update kit-update-cases model-check-input-cases
 .PHONY: clean readme-picture equivalence-placed
 
 all: pnr-place
@@ -29,6 +29,7 @@ include tools/leakage.mk
 include tools/leakage_probe.mk
 include leakage/checks.mk
 include tools/handoff.mk
+include tools/model_check.mk
 include tools/dft.mk
 
 # function: design description, testbench, mutants and coverage on the RTL
@@ -48,7 +49,8 @@ early: $(PNR_DIR)/place.checked
 floorplan-check: pnr-check
 
 # what every landing runs
-ci: bench coverage mutants kit-update-cases leakage-measure-cases pnr-place equivalence-placed early floorplan-check
+ci: bench coverage mutants kit-update-cases leakage-measure-cases model-check-input-cases pnr-place equivalence-placed early \
+  floorplan-check
 
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
@@ -80,7 +82,8 @@ eco-own-checks: eco
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/final.v
 
-# the same on the recovered database, with the swap's own limits, the leakage saving and the view check
+# the same on the recovered database, with the swap's own limits, the leakage saving, the view check and the check
+# of the timing models against the flat timing
 leakage-own-checks: leakage handoff
 	$(MAKE) --no-print-directory leakage-reports
 	$(MAKE) --no-print-directory leakage-check
@@ -90,6 +93,8 @@ leakage-own-checks: leakage handoff
 	$(MAKE) --no-print-directory leakage-gds-check-cases
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(LEAKAGE_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(LEAKAGE_DIR)/final.v
+	$(MAKE) --no-print-directory model-check-cases
+	$(MAKE) --no-print-directory model-check
 
 # kit update: banned cells, layer RC and extraction rules with the raised capacitance
 kit-update: $(ECO_KIT_FILES)
@@ -97,6 +102,10 @@ kit-update: $(ECO_KIT_FILES)
 
 kit-update-cases:
 	python3 tests/cases/kit_update_bad_inputs.py --flow-home $(FLOW_HOME) --work build/kit_cases
+
+# the compare of the timing model check on small written runs, one good and several bad
+model-check-input-cases:
+	python3 tests/cases/model_check_bad_inputs.py --work build/model_check_input_cases
 
 clean:
 	rm -rf build/*
@@ -114,7 +123,7 @@ readme-picture: $(PNR_DIR)/$(README_STAGE).def
 # its content changes, and an input that cannot be read or a version command that fails stops make.
 
 # cleaning and the sign-off command's own steps read no stamp
-STAMP_FREE_GOALS := clean pnr-clean bench mutants coverage
+STAMP_FREE_GOALS := clean pnr-clean bench mutants coverage model-check-input-cases
 
 # -n and -q leave the stamps as they are, so that a look with other settings costs no rebuild; a stamp
 # that would change is made phony instead, and the stages behind it show as out of date

@@ -279,6 +279,7 @@ def late_arcs(pin, timing_type, templates):
 
 
 def check_liberty(corner, path, layout, clocks, untimed, failures):
+    """corner names the view in messages: a corner, or a mode and a corner"""
     text, library = parse_liberty(path)
     if not GENERATED.search(first_line(text)):
         failures.append(f"{corner} Liberty: the first line does not say that the file is generated")
@@ -325,8 +326,9 @@ def check_liberty(corner, path, layout, clocks, untimed, failures):
     return figures
 
 
-def check_corners(figures, failures):
+def check_corners(figures, failures, mode=""):
     """Every delay of the fast view lies below the typical one, and that below the slow one."""
+    label = f"{mode} " if mode else ""
     for faster, slower in zip(CORNER_ORDER, CORNER_ORDER[1:]):
         if faster not in figures or slower not in figures:
             continue
@@ -335,11 +337,12 @@ def check_corners(figures, failures):
                 continue
             if figures[faster][key] >= figures[slower][key]:
                 kind, name, related = key
-                failures.append(f"{faster} Liberty: {kind} delay of {name} from {related or 'its port'} is "
+                failures.append(f"{label}{faster} Liberty: {kind} delay of {name} from {related or 'its port'} is "
                                 f"{figures[faster][key]:.1f} ps, not below {figures[slower][key]:.1f} ps at {slower}")
 
 
-def summary(figures):
+def summary(figures, mode=""):
+    label = f"{mode} " if mode else ""
     for corner in CORNER_ORDER:
         if corner not in figures:
             continue
@@ -348,7 +351,7 @@ def summary(figures):
         setups = [value for key, value in table.items() if key[0] == "setup" and key[2] == "clk"]
         trees = [value for key, value in table.items() if key[0] == "tree"]
         if outputs and setups and trees:
-            print(f"{corner}: worst clock-to-output on clk {max(outputs):.1f} ps, worst setup on clk "
+            print(f"{label}{corner}: worst clock-to-output on clk {max(outputs):.1f} ps, worst setup on clk "
                   f"{max(setups):.1f} ps, longest clock tree {max(trees):.1f} ps")
 
 
@@ -356,8 +359,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the views")
     parser.add_argument("--lef", required=True, help="LEF abstract")
-    parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE",
-                        help="timing model of each corner (ss, tt, ff)")
+    parser.add_argument("--liberty", nargs="+", required=True, metavar="[MODE:]CORNER=FILE",
+                        help="timing model of each corner (ss, tt, ff), and of each mode where there are several")
     parser.add_argument("--pins", required=True, help="pin order")
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports")
     parser.add_argument("--untimed", nargs="*", default=[], help="inputs held constant in the model's mode")
@@ -375,11 +378,17 @@ def main():
 
         figures = {}
         for item in arguments.liberty:
-            corner, _, path = item.partition("=")
+            view, _, path = item.partition("=")
+            mode, _, corner = view.rpartition(":")
             if corner not in CORNER_ORDER or not path:
-                raise Unreadable(f"'{item}' is not CORNER=FILE with a corner of {', '.join(CORNER_ORDER)}")
-            figures[corner] = check_liberty(corner, path, layout, arguments.clocks, arguments.untimed, failures)
-        check_corners(figures, failures)
+                raise Unreadable(f"'{item}' is not [MODE:]CORNER=FILE with a corner of {', '.join(CORNER_ORDER)}")
+            if corner in figures.setdefault(mode, {}):
+                raise Unreadable(f"'{item}' gives the view {view} a second time")
+            label = f"{mode} {corner}" if mode else corner
+            figures[mode][corner] = check_liberty(label, path, layout, arguments.clocks, arguments.untimed,
+                                                  failures)
+        for mode in sorted(figures):
+            check_corners(figures[mode], failures, mode)
 
         written = read_text(arguments.pins)
         expected = pin_order.render(layout)
@@ -394,9 +403,12 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
+    views = [f"{mode} {corner}" if mode else corner for mode in sorted(figures) for corner in CORNER_ORDER
+             if corner in figures[mode]]
     print(f"views: {len(layout['pins'])} pins, layers blocked {', '.join(sorted(layers))}, "
-          f"corners {', '.join(corner for corner in CORNER_ORDER if corner in figures)}")
-    summary(figures)
+          f"models {', '.join(views)}")
+    for mode in sorted(figures):
+        summary(figures[mode], mode)
     if failures:
         print(f"views: {len(failures)} failures")
         return 1

@@ -6,7 +6,8 @@ import os
 import re
 import shutil
 
-VIEWS = ("isq.lef", "isq_ss.lib", "isq_tt.lib", "isq_ff.lib", "isq_pins.csv")
+VIEWS = ("isq.lef", "isq_func_ss.lib", "isq_func_tt.lib", "isq_func_ff.lib", "isq_shift_ss.lib", "isq_shift_tt.lib",
+         "isq_shift_ff.lib", "isq_pins.csv")
 
 
 def missing_pin(folder):
@@ -22,14 +23,14 @@ def missing_pin(folder):
 
 
 def fast_from_slow(folder):
-    with open(os.path.join(folder, "isq_ss.lib")) as handle:
+    with open(os.path.join(folder, "isq_func_ss.lib")) as handle:
         text = handle.read()
-    text, count = re.subn(r"^library \(isq_ss\)", "library (isq_ff)", text, flags=re.M)
+    text, count = re.subn(r"^library \(isq_func_ss\)", "library (isq_func_ff)", text, flags=re.M)
     if count != 1:
-        raise SystemExit("bad views: the slow Liberty has no library isq_ss")
-    with open(os.path.join(folder, "isq_ff.lib"), "w") as handle:
+        raise SystemExit("bad views: the slow Liberty has no library isq_func_ss")
+    with open(os.path.join(folder, "isq_func_ff.lib"), "w") as handle:
         handle.write(text)
-    print("isq_ff.lib: the slow view under the fast view's name")
+    print("isq_func_ff.lib: the slow view under the fast view's name")
 
 
 def swapped_pins(folder):
@@ -45,8 +46,8 @@ def swapped_pins(folder):
 
 
 def missing_view(folder):
-    os.remove(os.path.join(folder, "isq_tt.lib"))
-    print("isq_tt.lib: removed")
+    os.remove(os.path.join(folder, "isq_func_tt.lib"))
+    print("isq_func_tt.lib: removed")
 
 
 FAULTS = {
