@@ -20,7 +20,7 @@ HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
 STAMP_ARGUMENTS += --stamp $(HANDOFF_STAMPS)/layout.stamp $(HANDOFF_VIEW_SCRIPTS)/layout_views.tcl flow/config.mk \
     flow/parasitics.tcl tools/handoff.mk \
   --stamp $(HANDOFF_STAMPS)/constraints.stamp $(HANDOFF_VIEW_SCRIPTS)/constraints.tcl constraints \
-  --stamp $(HANDOFF_STAMPS)/timing_model.stamp $(HANDOFF_VIEW_SCRIPTS)/timing_model.tcl \
+  --stamp $(HANDOFF_STAMPS)/timing_model.stamp $(HANDOFF_VIEW_SCRIPTS)/timing_model.tcl scripts/model_patch.py \
   --stamp $(HANDOFF_STAMPS)/pin_order.stamp scripts/pin_order.py
 HANDOFF_COMMON_STAMPS := $(STAMP_DIR)/platform.stamp $(STAMP_DIR)/flow.stamp $(STAMP_DIR)/router.stamp \
   $(HANDOFF_STAMPS)/layout.stamp
@@ -49,7 +49,13 @@ handoff_corner_ss := slow
 handoff_corner_tt := typical
 handoff_corner_ff := fast
 
-HANDOFF_VIEWS := $(HANDOFF_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib) \
+# a timing model for each mode and corner, named isq_MODE_CORNER
+HANDOFF_MODES := func shift
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+handoff_model_mode = $(word 1,$(subst _, ,$(1)))
+handoff_model_corner = $(word 2,$(subst _, ,$(1)))
+
+HANDOFF_VIEWS := $(HANDOFF_NAME).lef $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_NAME)_$(model).lib) \
   $(HANDOFF_NAME)_pins.csv
 HANDOFF_FILES := $(HANDOFF_NAME).odb $(HANDOFF_NAME).gds $(HANDOFF_NAME).def $(HANDOFF_NAME).v $(HANDOFF_NAME).spef \
   $(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc $(HANDOFF_VIEWS)
@@ -58,7 +64,7 @@ HANDOFF_FILES := $(HANDOFF_NAME).odb $(HANDOFF_NAME).gds $(HANDOFF_NAME).def $(H
 
 # views of one folder against the hand-off DEF
 handoff_check = python3 scripts/check_views.py --def $(HANDOFF_DIR)/$(HANDOFF_NAME).def --lef $(1)/$(HANDOFF_NAME).lef \
-  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(1)/$(HANDOFF_NAME)_$(corner).lib) \
+  --liberty $(foreach model,$(HANDOFF_MODELS),$(subst _,:,$(model))=$(1)/$(HANDOFF_NAME)_$(model).lib) \
   --pins $(1)/$(HANDOFF_NAME)_pins.csv --clocks clk ring_clk --untimed scan_en test_mode
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
@@ -107,20 +113,38 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_NAME).odb $(HANDO
 	  HANDOFF_MODE_SDC=$(abspath constraints/$*.sdc) HANDOFF_SDC=$(HANDOFF_ABS)/$(HANDOFF_NAME)_$*.sdc \
 	  $(call HANDOFF_RUN,$(HANDOFF_VIEW_SCRIPTS)/constraints.tcl,constraints_$*)
 
-# one timing model a corner, each in its own session, in the functional mode
-$(HANDOFF_DIR)/raw/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME).odb \
+# one timing model a mode and corner, each in its own session, with a second model of the same session with ideal
+# clocks for the ports that the SDC bounds without clock latency
+$(HANDOFF_DIR)/raw/$(HANDOFF_NAME)_%.lib $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_%.lib \
+  $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_%.ports $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_%.drives: \
+  $(HANDOFF_DIR)/$(HANDOFF_NAME)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME).odb \
   $(HANDOFF_DIR)/$(HANDOFF_NAME).spef $(HANDOFF_STAMPS)/timing_model.stamp $(HANDOFF_COMMON_STAMPS)
-	mkdir -p $(HANDOFF_DIR)/raw
-	HANDOFF_CORNER=$(handoff_corner_$*) HANDOFF_DB=$(HANDOFF_ABS)/$(HANDOFF_NAME).odb \
-	  HANDOFF_SPEF=$(HANDOFF_ABS)/$(HANDOFF_NAME).spef HANDOFF_SDC=$(HANDOFF_ABS)/$(HANDOFF_NAME)_func.sdc \
+	mkdir -p $(HANDOFF_DIR)/raw/ideal
+	HANDOFF_CORNER=$(handoff_corner_$(call handoff_model_corner,$*)) HANDOFF_DB=$(HANDOFF_ABS)/$(HANDOFF_NAME).odb \
+	  HANDOFF_SPEF=$(HANDOFF_ABS)/$(HANDOFF_NAME).spef \
+	  HANDOFF_SDC=$(HANDOFF_ABS)/$(HANDOFF_NAME)_$(call handoff_model_mode,$*).sdc \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_ABS)/raw/$(HANDOFF_NAME)_$*_model.sdc \
 	  HANDOFF_LIBERTY=$(HANDOFF_ABS)/raw/$(HANDOFF_NAME)_$*.lib HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* \
+	  HANDOFF_IDEAL_LIBERTY=$(HANDOFF_ABS)/raw/ideal/$(HANDOFF_NAME)_$*.lib \
+	  HANDOFF_IDEAL_PORTS=$(HANDOFF_ABS)/raw/ideal/$(HANDOFF_NAME)_$*.ports \
+	  HANDOFF_DRIVES=$(HANDOFF_ABS)/raw/ideal/$(HANDOFF_NAME)_$*.drives \
 	  $(call HANDOFF_RUN,$(HANDOFF_VIEW_SCRIPTS)/timing_model.tcl,timing_model_$*)
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/raw/$(HANDOFF_NAME)_$(corner).lib)
+$(HANDOFF_DIR)/patched/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/raw/$(HANDOFF_NAME)_%.lib \
+  $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_%.lib $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_%.ports \
+  $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_%.drives $(HANDOFF_STAMPS)/timing_model.stamp
+	mkdir -p $(HANDOFF_DIR)/patched
+	python3 scripts/model_patch.py --model $< --ideal $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_$*.lib \
+	  --ports $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_$*.ports \
+	  --drives $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_$*.drives \
+	  --sdc $(HANDOFF_DIR)/$(HANDOFF_NAME)_$(call handoff_model_mode,$*).sdc -o $@
 
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/raw/$(HANDOFF_NAME)_%.lib
-	$(call handoff_stamp,$<,$@,/* generated by make handoff (flow/handoff/timing_model.tcl) from the routed database; do not edit */)
+.SECONDARY: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/raw/$(HANDOFF_NAME)_$(model).lib \
+  $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_$(model).lib $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_$(model).ports \
+  $(HANDOFF_DIR)/raw/ideal/$(HANDOFF_NAME)_$(model).drives $(HANDOFF_DIR)/patched/$(HANDOFF_NAME)_$(model).lib)
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/patched/$(HANDOFF_NAME)_%.lib
+	$(call handoff_stamp,$<,$@,/* generated by make handoff (flow/handoff/timing_model.tcl and scripts/model_patch.py) from the routed database; do not edit */)
 
 $(HANDOFF_DIR)/$(HANDOFF_NAME)_pins.csv: $(HANDOFF_DIR)/$(HANDOFF_NAME).def $(HANDOFF_STAMPS)/pin_order.stamp
 	python3 scripts/pin_order.py $< -o $@
@@ -134,7 +158,7 @@ handoff_case = python3 tests/cases/views_bad.py $(1) --views $(HANDOFF_DIR) --ou
 handoff-check-cases: handoff
 	mkdir -p $(HANDOFF_CASES)
 	$(call handoff_case,missing_pin,1,FAIL LEF: lacks the pin iss_valid[0])
-	$(call handoff_case,fast_from_slow,1,FAIL ff Liberty: output delay of iss_valid[0] from clk)
+	$(call handoff_case,fast_from_slow,1,FAIL func ff Liberty: output delay of iss_valid[0] from clk)
 	$(call handoff_case,swapped_pins,1,FAIL pin order: line 3 differs)
 	$(call handoff_case,missing_view,2,ERROR cannot check the views)
 	python3 tests/cases/views_three_models.py $(HANDOFF_DIR)/extraction.rules $(HANDOFF_CASES)/three_models.rules
