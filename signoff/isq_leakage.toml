@@ -58,8 +58,12 @@ committed = "views/isq.lef"
 built = "build/handoff/isq.lef"
 
 [[rebuilt]]
-committed = "views/isq_*.lib"
-built = "build/handoff/isq_*.lib"
+committed = "views/isq_func_*.lib"
+built = "build/handoff/isq_func_*.lib"
+
+[[rebuilt]]
+committed = "views/isq_shift_*.lib"
+built = "build/handoff/isq_shift_*.lib"
 
 [[rebuilt]]
 committed = "views/isq_pins.csv"
