@@ -1,6 +1,16 @@
 #!/usr/bin/env python3
-"""Leakage of the standard cells of routed DEFs, per corner, split by Vt and by class.
+"""Leakage of the standard cells of routed DEFs, per corner, split by Vt and by class."""
 
+import argparse
+import bisect
+import os
+import re
+import sys
+import zlib
+from collections import Counter, defaultdict
+from concurrent.futures import ProcessPoolExecutor
+
+RULES = """\
 A cell's leakage is its Liberty's state-independent figure: cell_leakage_power
 where the cell has one, else the sum over its pg pins of the leakage_power
 groups without a `when` condition. A pg pin with only state groups takes their
@@ -21,15 +31,6 @@ Exit status 0 when every input was read (and the saving is met, if asked), 1
 when the saving is missed, 2 when an input cannot be read or a logic cell has
 no leakage figure.
 """
-
-import argparse
-import bisect
-import os
-import re
-import sys
-import zlib
-from collections import Counter, defaultdict
-from concurrent.futures import ProcessPoolExecutor
 
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(\w+)$")
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
@@ -514,7 +515,7 @@ def report_change(first, later, results, corners):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__, epilog=RULES, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--design", action="append", required=True, metavar="LABEL=DEF",
                         help="a routed DEF and its label; the first is the base of the comparison")
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE[,FILE...]",

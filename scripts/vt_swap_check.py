@@ -1,6 +1,12 @@
 #!/usr/bin/env python3
-"""Compare a Vt-swapped DEF with the routed DEF it started from.
+"""Compares a Vt-swapped DEF with the routed DEF it started from."""
 
+import argparse
+import re
+import sys
+from collections import Counter
+
+RULES = """\
 A Vt swap (leakage recovery) may only give a standard cell another threshold
 voltage of the same cell and drive: _ASAP7_75t_SL to _L or _R, _L to _R (any
 other direction among L, R and SL is allowed and reported). Nothing else may
@@ -15,11 +21,6 @@ within its limit.
 Exit status 0 (PASS) when all hold, 1 with one FAIL line per miss, 2 (ERROR)
 when an input cannot be read.
 """
-
-import argparse
-import re
-import sys
-from collections import Counter
 
 KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(L|R|SL|SRAM)$")
 DRIVE = re.compile(r"^(.+?)x(p?\d+(?:p\d+)?[A-Za-z]*)$")
@@ -375,7 +376,8 @@ def compare_table(label, start, swapped, misses, noun):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, epilog=RULES,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--start", required=True, help="DEF the swap started from (the ECO's)")
     parser.add_argument("--swapped", required=True, help="DEF after the Vt swap")
     parser.add_argument("--banned", required=True, help="banned cells, one name a line")
