@@ -3,12 +3,27 @@ Integration of the integer issue queue
 
 The block ``isq`` is handed to core integration as one hardened macro: the
 routed database of the leakage recovery, its GDS, a LEF abstract, a Liberty
-timing model at each of the SS, TT and FF corners, the netlist, the
-parasitics, an SDC for each mode and the pin order. All of them are built by
-``make handoff`` from the recovered database, which ``make`` rebuilds from the
-frozen design, the kit-update ECO and the recovery stage. The LEF, the three
-Liberty models and the pin order are small text views and are committed in
-``views/``; sign-off holds them equal to the views built in its own run.
+timing model for each mode (``func`` and ``shift``) at each of the SS, TT and
+FF corners, the netlist, the parasitics, an SDC for each mode and the pin
+order. All of them are built by ``make handoff`` from the recovered database,
+which ``make`` rebuilds from the frozen design, the kit-update ECO and the
+recovery stage. The LEF, the six Liberty models and the pin order are small
+text views and are committed in ``views/``; sign-off holds them equal to the
+views built in its own run.
+
+Changes in the timing models since release 1.1
+----------------------------------------------
+
+Release 1.1 had a model of ``func`` only, at three corners. The models now
+cover ``shift`` as well and are named by mode and corner
+(``isq_func_ss.lib`` in place of ``isq_ss.lib``). Two corrections go into
+every model, and ``make model-check`` holds each against the flat timing of
+the layout (below): the checks of ``rst_n`` and ``ring_rst_n`` leave the clock's
+insertion delay out, as the SDC's bound on them does, where the 1.1 models
+were up to 246 ps too loose at SS in ``func``; and each input's early
+capacitance is the lumped load into which the SDC's driving cell is as early
+as into the routed net, where the 1.1 models gave hold slacks up to 6.9 ps
+too large. The LEF abstract and the pin order are unchanged.
 
 Changes since release 1.0.1
 ---------------------------
@@ -32,9 +47,12 @@ view                             file                             notes
 ================================ ================================ ==========================================
 abstract                         ``views/isq.lef``                pins, supply pins on M9, obstructions on
                                                                   M1 to M9 over the whole die
-timing model, SS 0.63 V 100 C    ``views/isq_ss.lib``             ``func`` mode
-timing model, TT 0.70 V 25 C     ``views/isq_tt.lib``             ``func`` mode
-timing model, FF 0.77 V 0 C      ``views/isq_ff.lib``             ``func`` mode
+timing model, SS 0.63 V 100 C    ``views/isq_func_ss.lib``,       ``func`` and ``shift`` mode
+                                 ``views/isq_shift_ss.lib``
+timing model, TT 0.70 V 25 C     ``views/isq_func_tt.lib``,       ``func`` and ``shift`` mode
+                                 ``views/isq_shift_tt.lib``
+timing model, FF 0.77 V 0 C      ``views/isq_func_ff.lib``,       ``func`` and ``shift`` mode
+                                 ``views/isq_shift_ff.lib``
 pin order                        ``views/isq_pins.csv``           pin, direction, edge, layer, x and y of
                                                                   the shape's centre in µm
 routed database, DEF, GDS        ``build/handoff/isq.odb``,       not committed
@@ -122,28 +140,99 @@ The figure outside the block is the external delay of the SDC, and the block
 keeps the rest of the period less the uncertainty. ``rst_n`` and
 ``ring_rst_n`` are bounded by one core period and have no hold relation.
 
-Timing model
-------------
+Timing models
+-------------
 
 Each Liberty model was written in a session that loaded only its own
-corner's libraries, from the ``func`` SDC with its driving cells left out, so
-the FF model keeps its own clock-to-output and the clock port's driver is not
-counted into the arcs. The model applies the SDC's derate to its setup and
-hold checks but not to its delay arcs, so the top derates the model's delays.
-Exceptions between the two clocks (the bounded crossings and the hold false
-paths) are not in the model, whose crossing arcs are therefore tighter than
-the SDC. The early arcs are stored as separate arcs with the condition
-``1'b1``; OpenSTA takes the larger for late and the smaller for early
-analysis. No model is written for ``shift``, which the SDC alone describes.
+corner's libraries, from the SDC of its mode with its driving cells left out,
+so the FF model keeps its own clock-to-output and the clock port's driver is
+not counted into the arcs. The ``shift`` models hold the block with
+``scan_en`` and ``test_mode`` at 1 and ``clk`` at 10 ns, so the top times scan
+shift and the ring at 100 MHz from them; ``scan_en`` and ``test_mode`` have
+no arcs in either mode, since each mode holds them by case analysis. The
+early arcs are stored as separate arcs with the condition ``1'b1``; OpenSTA
+takes the larger for late and the smaller for early analysis. The models
+have no path from an input to an output, and neither has the block.
 
-Hold inside the block has little room: its worst hold slack at FF is +6.8 ps
-in the sign-off of the recovered design (``isq_leakage``, run with
-``--record``), on the path from the input ``disp_imm[18]`` into the dispatch
-stage's first register, which rests on the SDC's input delay. The
-model does not show how the top's own clock and input drivers change hold
-inside the block, so the top times hold flat as well, with ``isq.v`` and
-``isq.spef`` in place of the model, and keeps the block's hold at or above 0
-there.
+On-chip variation. The model's checks (setup, hold, recovery) carry the
+block's derate inside, 5% on cells and nets and 10% on the SRAMs. Its delay
+arcs, clock-to-output and the clock tree arcs (``min_clock_tree_path``,
+``max_clock_tree_path``), carry none. The top derates the model's delay arcs
+by its own 5% late and early, as it derates any cell: ``set_timing_derate
+-late 1.05 -early 0.95`` (the standalone SDC's lines) does that for the
+clock-to-output arcs. OpenSTA does not derate the clock tree arcs, which it
+reports as internal latency (``report_clock_latency
+-include_internal_latency``), so the top scales their part inside the block by
+1.05 and 0.95 itself when it balances its tree against them. The model check
+below applies exactly this.
+
+Port delays. The standalone SDCs count the port budgets from the clock
+arrival at one register inside the block (``-reference_pin``). A top that
+holds the model counts them from its own clock edge: it takes the same budget
+plus (for inputs) or less (for outputs) that register's clock arrival. The
+model check converts them so, from the flat timing's arrival, and leaves out
+the CRPR between that register and the block's own, which a top's registers
+do not share.
+
+Crossings between ``clk`` and ``ring_clk``. They lie inside the block: the
+ring handshake through two-flop synchronizers, bounded in the SDC by
+``set_max_delay 1250 -ignore_clock_latency`` in each direction (10 ns in
+``shift``) with hold cut by ``set_false_path -hold``. No port's path crosses
+from one clock to the other, so the models hold no arc for the crossings and
+need none of these exceptions; the block's sign-off times them. The
+asynchronous resets ``rst_n`` and ``ring_rst_n`` are the only ports whose
+paths the SDC bounds without clock latency: their checks in the models come
+from a model written with ideal clocks, so that a top with the same
+``set_max_delay 1250 -ignore_clock_latency`` from those ports times them as
+the block does. They have no hold check. One pessimistic arc remains: the
+setup check of ``rst_n`` is 16.0 ps tighter than the flat timing at SS and
+13.0 ps at TT in ``func``.
+
+Input loads. Each input's capacitance is its wire's and pins' together, up to
+22 fF on the long ``disp_imm`` wires. The low end of each pin's rise and fall
+capacitance range, which OpenSTA takes for early analysis, is set to the
+lumped load into which the SDC's driving cell (``BUFx4_ASAP7_75t_R``) is as
+early as into the routed net, so hold at the inputs is not optimistic. A
+stronger driver than that is not covered (below).
+
+Check against the flat timing. ``make model-check`` times each mode at each
+corner twice, flat (hand-off netlist, SPEF, standalone SDC) and through the
+model in a small top, at the SDC's boundary and at ``BUFx2_ASAP7_75t_R`` with
+30 fF, and compares every port's setup and hold requirement, clock-to-output,
+insertion and slack (runs/timing_model.rst). Bounds: at most 2 ps optimistic,
+at most 12.5 ps (``func``) or 100 ps (``shift``) pessimistic.
+
+===== ======== ====================================== ====================================== ======
+mode  boundary worst optimism (ps)                    worst pessimism (ps)                   beyond
+===== ======== ====================================== ====================================== ======
+func  SDC      3.1, setup requirement                 16.0, setup requirement ``rst_n``, SS  44
+               ``disp_flag_write[8]``, TT
+func  weak     5.5, setup requirement                 22.5, setup requirement                198
+               ``disp_imm[158]``, FF                  ``disp_valid[2]``, SS
+shift SDC      3.5, setup requirement                 15.0, setup requirement ``rst_n``, SS  35
+               ``disp_flag_write[7]``, TT             (within 100)
+shift weak     5.6, setup requirement                 23.0, setup requirement                189
+               ``disp_imm[30]``, FF                   ``disp_valid[2]``, SS (within 100)
+===== ======== ====================================== ====================================== ======
+
+Of 63,840 figures, 466 are beyond a bound; they are listed in the
+project's pending rows with their causes. Most are setup requirements at long
+input wires, up to 3.5 ps optimistic at the SDC's boundary, where the lumped
+pin load gives the port a faster transition than the routed net; the same
+ports' setup slack is pessimistic by up to 6 ps there. Clock-to-output and
+insertion delay are within 2.1 ps everywhere. The figures come from ``make
+model-check`` on the build of commit 243d58a, not yet from a release run.
+
+Hold. At the SDC's boundary the models' hold requirement at the 528 ``disp_``
+inputs is within 0.01 ps of optimism of the flat timing at every corner, and
+within 0.7 ps at the weak boundary; the block's worst hold at FF,
+``disp_imm[18]``, is +6.47 ps flat in this check and +5.72 ps through the
+model (sign-off's own timing gives +6.8 ps). So a top whose drivers at
+``disp_`` are ``BUFx4_ASAP7_75t_R`` or weaker may time hold at the block's
+inputs from the model. A stronger driver shields more of the input wires than
+the early capacitance assumes, and no run measured it: a top with stronger
+drivers there times hold flat as well, with ``isq.v`` and ``isq.spef`` in place
+of the model, and keeps the block's hold at or above 0.
 
 Power
 -----
@@ -171,11 +260,13 @@ How the views were made and checked
 
 ``make handoff`` writes the DEF, netlist, abstract and parasitics in one
 session of the router on the recovered database, then a standalone SDC for each
-mode, then a Liberty model for each corner, each in a session of its own.
+mode, then a Liberty model for each mode and corner, each in a session of its
+own, which ``scripts/model_patch.py`` corrects as above.
 ``scripts/pin_order.py`` writes the pin order from the DEF.
 ``scripts/check_views.py`` holds the abstract to the DEF (size, pins, layers,
 shapes and obstructions), each Liberty model to the ports and clocks, the three
-corners to their order (every delay arc faster at FF than at TT, and at TT than
-at SS), and the pin order to a fresh one from the DEF. Sign-off's ``rebuilt``
+corners of each mode to their order (every delay arc faster at FF than at TT,
+and at TT than at SS), and the pin order to a fresh one from the DEF.
+``make model-check`` holds the models to the flat timing. Sign-off's ``rebuilt``
 check, in the configuration of the recovered design (``isq_leakage``), holds
 the committed views equal to those built in the same run.

@@ -45,7 +45,14 @@ leak-probe  7789212 probe        +61.0     0         n/a      n/a        n/a   3
 rel11-isq   bcf8f5c sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
 rel11-eco   bcf8f5c sign-off     +67.5     0         +7.6     0          0     8,882.0 um2      ``signoff.rst``
 rel11-leak  bcf8f5c sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``signoff.rst``
+model-11    243d58a model check  n/a       n/a       n/a      n/a        n/a   980 beyond       ``timing_model.rst``
+model-111   243d58a model check  n/a       n/a       n/a      n/a        n/a   466 beyond       ``timing_model.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
+
+model-11 and model-111 are ``make model-check`` on the build of 243d58a,
+with the models of release 1.1 (func only, also timed with the shift SDC) and
+with those of 243d58a; "beyond" counts the figures of 63,840 outside the
+bounds of the hand-off target.
 
 Rows marked "(work)" ran on a working state of the RTL before it was
 committed (route-C on the depth-16 netlist). The freeze and review rows are

@@ -1,0 +1,200 @@
+Timing models against the flat timing
+=====================================
+
+The Liberty models of the block are checked against the flat timing of the
+recovered layout by ``make model-check`` (``flow/handoff/model_check.tcl``,
+``scripts/model_check.py``). Each of the twelve runs (two modes, three
+corners, two boundaries) times the block twice with the raised-capacitance
+parasitics of the hand-off: flat, from the hand-off netlist, SPEF and the
+standalone SDC of the mode, and through the model, in a small top that holds
+one instance of it, with the same clocks at its clock pins and the same port
+delays, driving cells and loads. The boundaries are the SDC's own
+(``BUFx4_ASAP7_75t_R`` at every input, 10 fF at every port) and a weaker one
+(``BUFx2_ASAP7_75t_R``, 30 fF). The bounds are those of the hand-off target:
+no figure more than 2 ps optimistic, none more than 10 ps or 1% of the mode's
+period pessimistic, the larger, which is 12.5 ps in ``func`` (1.25 ns) and
+100 ps in ``shift`` (10 ns).
+
+Before and after
+----------------
+
+Worst figure of the two boundaries for each mode and corner, in ps, as
+``make model-check`` measured it on the build of commit 243d58a. The 1.1
+models are ``views/isq_ss.lib``, ``isq_tt.lib`` and ``isq_ff.lib`` of commit
+2bdf19f; release 1.1 had no model of ``shift``, so its ``shift`` rows time the
+``func`` model with the ``shift`` SDC, as integration would have had to.
+
+===== ====== ======= ==================================== ==================================== ========
+mode  corner models  worst optimism                       worst pessimism                      beyond
+===== ====== ======= ==================================== ==================================== ========
+func  SS     1.1     280.1 setup requirement rst_n, weak  22.5 setup requirement disp_valid[2], 151
+                                                          weak
+func  SS     1.1.1   3.2 setup requirement                22.5 setup requirement disp_valid[2], 64
+                     disp_flag_write[8], weak             weak
+func  TT     1.1     193.0 setup requirement rst_n, weak  6.1 setup slack disp_imm[30], SDC    176
+func  TT     1.1.1   4.8 setup requirement disp_imm[158], 13.9 hold slack disp_imm[158], weak  94
+                     weak
+func  FF     1.1     144.0 setup requirement rst_n, weak  4.4 setup slack disp_imm[144], SDC   162
+func  FF     1.1.1   5.5 setup requirement disp_imm[158], 12.4 hold slack disp_imm[144], weak  84
+                     weak
+shift SS     1.1     833.0 setup requirement rst_n, weak  23.0 setup requirement disp_valid[2], 139
+                                                          weak
+shift SS     1.1.1   4.0 setup requirement                23.0 setup requirement disp_valid[2], 40
+                     disp_opcode[10], weak                weak
+shift TT     1.1     562.0 setup requirement rst_n, weak  6.0 setup slack disp_imm[143], SDC   174
+shift TT     1.1.1   5.1 setup requirement disp_imm[158], 13.9 hold slack disp_imm[158], weak  84
+                     weak
+shift FF     1.1     414.0 setup requirement rst_n, weak  5.8 hold requirement fl_rob_id[6],   178
+                                                          weak
+shift FF     1.1.1   5.6 setup requirement disp_imm[30],  12.4 hold slack disp_imm[144], weak  100
+                     weak
+===== ====== ======= ==================================== ==================================== ========
+
+"beyond" counts the figures of both boundaries outside a bound, of 10,640
+a mode and corner. At the SDC's own boundary alone, the 1.1.1 models are
+within 3.5 ps of optimism everywhere (worst: setup requirement of
+``disp_flag_write[7]``, ``shift`` TT) and within 16.0 ps of pessimism (setup
+requirement of ``rst_n``, ``func`` SS).
+
+The twelve runs of the 1.1.1 models (``build/model_check/summary.csv``):
+
+===== ====== ======== ============================== ============================= ======
+mode  corner boundary worst optimism                 worst pessimism               beyond
+===== ====== ======== ============================== ============================= ======
+func  FF     SDC      2.8 setup req. disp_imm[158]   7.0 setup req. rst_n          7
+func  FF     weak     5.5 setup req. disp_imm[158]   12.4 hold slack disp_imm[144] 77
+func  SS     SDC      2.9 setup req. disp_imm[158]   16.0 setup req. rst_n         8
+func  SS     weak     3.2 setup req.                 22.5 setup req. disp_valid[2] 56
+                      disp_flag_write[8]
+func  TT     SDC      3.1 setup req.                 13.0 setup slack rst_n        29
+                      disp_flag_write[8]
+func  TT     weak     4.8 setup req. disp_imm[158]   13.9 hold slack disp_imm[158] 65
+shift FF     SDC      3.1 setup req. disp_imm[157]   5.0 setup slack disp_imm[143] 11
+shift FF     weak     5.6 setup req. disp_imm[30]    12.4 hold slack disp_imm[144] 89
+shift SS     SDC      2.9 setup req. disp_imm[157]   15.0 setup req. rst_n         3
+shift SS     weak     4.0 setup req. disp_opcode[10] 23.0 setup req. disp_valid[2] 37
+shift TT     SDC      3.5 setup req.                 12.0 setup slack rst_n        21
+                      disp_flag_write[7]
+shift TT     weak     5.1 setup req. disp_imm[158]   13.9 hold slack disp_imm[158] 63
+===== ====== ======== ============================== ============================= ======
+
+Of the 466 figures beyond a bound, 368 are optimistic setup requirements at
+long-wire inputs (66 at the SDC's boundary, 302 at the weak one), 50
+optimistic setup slacks (9 and 41), 26 optimistic clock-to-outputs into 30 fF
+at SS, 13 pessimistic hold slacks at the weak boundary in ``func``, 4
+pessimistic figures of ``rst_n`` in ``func``, 2 pessimistic setup
+requirements of ``disp_valid[2]`` at the weak boundary in ``func``, and 2
+optimistic late insertions of ``ring_clk`` at SS at the weak boundary. Each
+class is a ``timing_model`` row of signoff/pending. No clock-to-output is off by more
+than 2.1 ps, no early output by more than 2.0 ps; the model has no path from
+an input to an output, and neither has the flat timing.
+
+What changed in the model writing, and why
+------------------------------------------
+
+1. A model for ``shift`` at every corner, from the ``shift`` SDC, so that the
+   top can time scan shift and the ring at 100 MHz. The files are named
+   ``isq_MODE_CORNER.lib``.
+2. Reset checks from ideal clocks. The SDC bounds ``rst_n`` and
+   ``ring_rst_n`` by ``set_max_delay 1250 -ignore_clock_latency``, so their
+   requirement leaves the clock's insertion delay out. The model writer
+   folds the insertion delay into every input check, so at the top, with
+   the same bound, the 1.1 checks were looser than the block's by about the
+   insertion delay: 246 ps at SS in ``func`` at the SDC's boundary, and up to
+   833 ps in ``shift``, where the reset reaches the registers directly. The
+   model session now writes a second model with ideal clocks, and
+   ``scripts/model_patch.py`` puts its groups of the ports that such a bound
+   starts at into the model. Left: the check of ``rst_n`` is now pessimistic
+   by 16.0 ps at SS and 13.0 ps at TT in ``func`` at the SDC's boundary (15.0
+   in ``shift``, within its bound), since its table rises with the port's
+   transition faster than the flat path does: at 0 ps it gives 202.4 ps, at
+   the port's 48 ps 219.8 ps, where the flat path needs 204.1 ps.
+3. Early capacitance. The model gives each input one lumped capacitance, its
+   wire's and its pins' together (up to 22 fF on the long ``disp_imm`` wires).
+   A driver is slower into that than into the routed net, whose resistance
+   shields part of it, so with the 1.1 models the early arrival at the port
+   was later than flat and hold slack was optimistic by up to 6.9 ps
+   (``disp_imm[30]``, SS; 432 figures at the SDC's boundary). The model
+   session now times each input's early drive delay into its routed net with
+   the SDC's driving cell, and ``model_patch.py`` sets the low end of the
+   pin's rise and fall capacitance ranges, which the timer takes for early
+   analysis, to the lumped load that gives the same delay (read from the
+   driver's table as the timer counts a driving cell, and divided by the
+   early derate). 1,232 of the 1,332 inputs' ranges were lowered, by up to
+   10.2 fF at FF. Every hold requirement and hold slack is now within 0.33 ps
+   of optimism at the SDC's boundary and 0.8 ps at the weak one; with
+   ``BUFx2_ASAP7_75t_R`` hold slack is pessimistic by up to 14.5 ps, since
+   the early load suits the SDC's driver.
+
+A third way was tried for the input requirements and not kept: timing the
+model a second time with the flat run's own arrival and transition set at each
+input pin, so that the model's checks would be read at the routed net's
+waveform rather than at the one that the lumped load gives. At the SDC's
+boundary it left the figures within a few ps, as before; at the weak boundary
+it made them worse (hold requirement of ``ld_tag[12]`` 37.1 ps optimistic at
+SS), since the transition at the driver pin of a routed net, as the timer
+gives it, is not the ramp at which the writer indexes its tables. The check
+keeps the requirement as the port's arrival plus its slack with the driving
+cell on both sides.
+
+Of the misses, two corrections were tried on the inputs (the early
+capacitance, and for the resets the ideal-clock checks); a third, well-founded
+attempt on each of the remaining classes was not made, so the rows stand as
+misses rather than as classes shown to resist three attempts.
+
+Hold at ``disp_*``
+------------------
+
+At the SDC's boundary the model's hold requirement at the 528 ``disp_``
+inputs is within 0.01 ps of optimism of the flat timing at SS, TT and FF in
+both modes, and pessimistic by at most 3.5 ps (``disp_imm[158]``). The worst flat hold slack
+of this check at FF is +6.47 ps at ``disp_imm[18]`` (sign-off's own timing of
+the recovered design gave +6.8 ps at FF), and the model gives +5.72 ps there.
+At the weak boundary the hold requirement and slack at ``disp_`` are within
+0.7 ps of optimism (``disp_valid[0]``, SS), and the hold slack is pessimistic
+by up to 14.5 ps (``disp_imm[158]``, SS).
+
+Lines from the reports
+----------------------
+
+From ``make model-check`` (``build/model_check/func_ss_sdc/compare.log``)::
+
+  FAIL rst_n setup_requirement: pessimistic by 16.00 ps (flat 1046.01, model 1030.01)
+  func ss sdc: 5320 figures, 6 untimed (ring_rst_n min, rst_n min, scan_en max, scan_en min,
+  test_mode max, test_mode min); worst optimism +2.90 ps (setup_requirement disp_imm[158]),
+  worst pessimism +16.00 ps (setup_requirement rst_n); bounds 2 and 12.5 ps; FAIL 8 beyond
+
+From ``make handoff`` (``scripts/model_patch.py``, ``func`` FF)::
+
+  model patch: ring_rst_n, rst_n from the ideal-clock model, 2 table templates; 1232 early
+  capacitances lowered, at most 10.20 fF (disp_imm[158] fall)
+
+From ``make model-check-cases`` (two damaged copies of the ``func`` SS model)::
+
+  FAIL disp_valid[0] setup_requirement: optimistic by 51.13 ps (flat 914.07, model 965.20)
+  FAIL iss_valid[0]: no max path in the model run
+
+The untimed ports are held by case analysis in both modes (``scan_en``,
+``test_mode``), and the resets have no hold relation.
+
+What failed or went unchecked
+-----------------------------
+
+- ``make model-check`` fails: 466 figures lie beyond a bound (the rows of
+  signoff/pending). The check is part of ``make signoff``, which therefore
+  ends in failure until they are met.
+- The release run of 1.1.1 (a clean-checkout ``make signoff`` with the
+  release bars) has not been made. Sign-off's ``rebuilt`` was run alone on
+  the working build and passed 8 of 8 items (LEF, six models, pin order).
+- Only two boundaries were tried. A driver stronger than
+  ``BUFx4_ASAP7_75t_R`` shields more of an input's wire, and the early
+  capacitance, matched to ``BUFx4_ASAP7_75t_R``, may then make hold
+  optimistic; no run measures it.
+- The flat side of the check is laypnr's timer on the hand-off netlist and
+  SPEF, not sign-off's timing; its worst hold at FF (+6.47 ps) differs from
+  sign-off's (+6.8 ps).
+- The crossings between ``clk`` and ``ring_clk`` lie inside the block, and
+  no port's worst path crosses them, so the check does not test how a top
+  times them; the model holds no arc for them (doc/integration.rst).
+- The SRAM views are typical only, so every figure through them is an
+  estimate on both sides.
