@@ -45,7 +45,10 @@ internal latency by --late-derate and --early-derate as the top does.
 
 The mode's period (of --clock) and the derates are read from the standalone SDC of the mode.
 
-A figure beyond a bound, and a port with a path on one side and none on the other, fail: exit 1. A port or a
+A figure beyond a bound, and a port with a path on one side and none on the other, fail: exit 1. The summary
+passes a figure beyond a bound only where an entry of --listed, a miss listed as a timing_model row of
+signoff/pending, names its mode, corner, boundary, figure, sense and port and its size keeps that entry's limit;
+it prints every figure it did not pass and how many each entry passed. A port or a
 report missing from either side, a report that does not parse, or a figure that cannot be formed is an error:
 exit 2.
 """
@@ -364,7 +367,52 @@ def write_top(arguments):
     return 0
 
 
+LISTED_FIELDS = ["row", "mode", "corner", "boundary", "figure", "sense", "ports", "limit_ps"]
+
+
+def read_listed(path):
+    """The misses listed in signoff/pending, one entry a line: where, which figure and ports, and how far."""
+    with open(path) as file:
+        reader = csv.DictReader(line for line in file if not line.startswith("#"))
+        if reader.fieldnames != LISTED_FIELDS:
+            raise CheckError(f"{path}: the columns are {reader.fieldnames}, not {LISTED_FIELDS}")
+        entries = []
+        for number, entry in enumerate(reader, start=1):
+            if not entry["row"].startswith("timing_model:"):
+                raise CheckError(f"{path} entry {number}: {entry['row']} is not a timing_model row")
+            if entry["sense"] not in ("optimistic", "pessimistic"):
+                raise CheckError(f"{path} entry {number}: the sense {entry['sense']} is neither optimistic "
+                                 f"nor pessimistic")
+            if entry["figure"] != "*" and entry["figure"] not in FIGURES:
+                raise CheckError(f"{path} entry {number}: no figure {entry['figure']}")
+            try:
+                entry["pattern"] = re.compile(entry["ports"])
+                entry["limit"] = float(entry["limit_ps"])
+            except (re.error, ValueError) as error:
+                raise CheckError(f"{path} entry {number}: {error}")
+            entry["number"] = number
+            entry["used"] = 0
+            entries.append(entry)
+    if not entries:
+        raise CheckError(f"{path} lists no miss")
+    return entries
+
+
+def listed_by(row, entries):
+    """The first entry that lists this miss within its limit, or None."""
+    if row["verdict"] not in ("optimistic", "pessimistic"):
+        return None
+    size = abs(float(row["optimism_ps"]))
+    for entry in entries:
+        if all(entry[field] in ("*", row[field]) for field in ("mode", "corner", "boundary", "figure")) and \
+                entry["sense"] == row["verdict"] and entry["pattern"].fullmatch(row["port"]) and \
+                size <= entry["limit"]:
+            return entry
+    return None
+
+
 def summary(arguments):
+    entries = read_listed(arguments.listed) if arguments.listed else []
     groups = {}
     for path in arguments.rows:
         if not os.path.isfile(path):
@@ -377,7 +425,10 @@ def summary(arguments):
             key = (row["mode"], row["corner"], row["boundary"])
             groups.setdefault(key, []).append(row)
     failed = 0
-    lines = ["mode,corner,boundary,figures,worst_optimism_ps,figure,port,worst_pessimism_ps,figure,port,beyond"]
+    listed = 0
+    unlisted = []
+    lines = ["mode,corner,boundary,figures,worst_optimism_ps,figure,port,worst_pessimism_ps,figure,port,beyond,"
+             "listed"]
     for key in sorted(groups):
         rows = groups[key]
         compared = [row for row in rows if row["optimism_ps"] != "nan"]
@@ -385,18 +436,36 @@ def summary(arguments):
             raise CheckError(f"{' '.join(key)}: no figure compared")
         optimistic = max(compared, key=lambda row: float(row["optimism_ps"]))
         pessimistic = min(compared, key=lambda row: float(row["optimism_ps"]))
-        beyond = sum(row["verdict"] != "ok" for row in rows)
-        failed += beyond
+        beyond = [row for row in rows if row["verdict"] != "ok"]
+        covered = 0
+        for row in beyond:
+            entry = listed_by(row, entries)
+            if entry:
+                entry["used"] += 1
+                covered += 1
+            else:
+                unlisted.append(row)
+        failed += len(beyond)
+        listed += covered
         lines.append(",".join([*key, str(len(rows)), optimistic["optimism_ps"], optimistic["figure"],
                                optimistic["port"], f"{-float(pessimistic['optimism_ps']):.2f}",
-                               pessimistic["figure"], pessimistic["port"], str(beyond)]))
+                               pessimistic["figure"], pessimistic["port"], str(len(beyond)), str(covered)]))
     text = "\n".join(lines) + "\n"
     if arguments.out:
         with open(arguments.out, "w") as file:
             file.write(text)
     sys.stdout.write(text)
-    print(f"model check: {len(groups)} runs, {failed} figures beyond a bound: {'FAIL' if failed else 'PASS'}")
-    return 1 if failed else 0
+    for row in unlisted:
+        print(f"FAIL not listed: {row['mode']} {row['corner']} {row['boundary']} {row['port']} {row['figure']} "
+              f"{row['verdict']} by {abs(float(row['optimism_ps'])):.2f} ps")
+    for entry in entries:
+        print(f"listed {entry['row']} (entry {entry['number']}: {entry['mode']} {entry['corner']} "
+              f"{entry['boundary']} {entry['figure']} {entry['sense']} {entry['ports']} up to "
+              f"{entry['limit']:.2f} ps): {entry['used']} figures")
+    verdict = "FAIL" if unlisted else "PASS"
+    print(f"model check: {len(groups)} runs, {failed} figures beyond a bound, {listed} of them listed in "
+          f"signoff/pending, {len(unlisted)} not listed: {verdict}")
+    return 1 if unlisted else 0
 
 
 def main():
@@ -422,6 +491,8 @@ def main():
     gather = commands.add_parser("summary", help="gather the rows of every run")
     gather.add_argument("rows", nargs="+")
     gather.add_argument("-o", "--out")
+    gather.add_argument("--listed", help="the misses listed in signoff/pending (CSV: " + ",".join(LISTED_FIELDS) +
+                        "); a figure beyond a bound passes only under an entry whose limit it keeps")
     arguments = parser.parse_args()
     try:
         if arguments.command == "top":

@@ -119,9 +119,35 @@ def main():
     # the summary of a failing run fails
     result = subprocess.run([sys.executable, SCRIPT, "summary", os.path.join(arguments.work, "moved_arc", "rows.csv")],
                             capture_output=True, text=True)
-    summary = result.returncode == 1 and "1 runs, 2 figures beyond a bound: FAIL" in result.stdout
+    summary = result.returncode == 1 and "1 runs, 2 figures beyond a bound, 0 of them listed in signoff/pending, " \
+        "2 not listed: FAIL" in result.stdout
     print(f"{'ok  ' if summary else 'MISS'} summary_of_failing_run: exit {result.returncode} (wanted 1)")
     results.append(summary)
+    # the same run under listed misses: within their limits it passes, beyond one it fails, and a list that
+    # cannot be read stops the summary
+    header = "row,mode,corner,boundary,figure,sense,ports,limit_ps\n"
+    listings = [
+        ("listed_within", header + "timing_model:case,func,*,sdc,*,optimistic,in_\\w+,5.0\n", 0,
+         "2 of them listed in signoff/pending, 0 not listed: PASS"),
+        ("listed_beyond", header + "timing_model:case,func,*,sdc,setup_slack,optimistic,in_a,5.0\n"
+         "timing_model:case,func,*,sdc,setup_requirement,optimistic,in_a,4.9\n", 1,
+         "FAIL not listed: func ss sdc in_a setup_requirement optimistic by 5.00 ps"),
+        ("listed_other_port", header + "timing_model:case,*,*,*,*,optimistic,in_b,9.0\n", 1,
+         "2 not listed: FAIL"),
+        ("listed_bad_columns", "row,mode,figure,limit_ps\ntiming_model:case,func,*,9.0\n", 2,
+         "ERROR"),
+    ]
+    for name, text, wanted, line in listings:
+        path = os.path.join(arguments.work, name + ".csv")
+        with open(path, "w") as file:
+            file.write(text)
+        result = subprocess.run([sys.executable, SCRIPT, "summary", os.path.join(arguments.work, "moved_arc",
+                                 "rows.csv"), "--listed", path], capture_output=True, text=True)
+        good = result.returncode == wanted and line in result.stdout
+        print(f"{'ok  ' if good else 'MISS'} {name}: exit {result.returncode} (wanted {wanted})")
+        if not good:
+            sys.stdout.write(result.stdout)
+        results.append(good)
     print(f"model check cases: {sum(results)} of {len(results)} as wanted")
     return 0 if all(results) else 1
 
