@@ -23,6 +23,9 @@ MODEL_CHECK_INPUTS := $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_
   $(HANDOFF_DIR)/$(HANDOFF_NAME)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift.sdc \
   $(HANDOFF_VIEW_SCRIPTS)/model_check.tcl scripts/model_check.py tools/model_check.mk
 
+# the misses listed as timing_model rows of signoff/pending, each with its limit
+MODEL_CHECK_LISTED ?= $(HANDOFF_VIEW_SCRIPTS)/model_check_listed.csv
+
 .PHONY: model-check model-check-cases model-check-clean
 
 # one session of flow/handoff/model_check.tcl; the second argument names its log
@@ -41,9 +44,11 @@ MODEL_CHECK_SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 model-check: $(MODEL_CHECK_DIR)/passed
 
 # the table of every run is written whatever the verdict; the stamp only when every figure is within its bounds
-$(MODEL_CHECK_DIR)/passed: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_DIR)/$(run)/rows.csv)
+# or under a listed miss within its limit
+$(MODEL_CHECK_DIR)/passed: $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_DIR)/$(run)/rows.csv) $(MODEL_CHECK_LISTED)
 	rm -f $@
-	python3 scripts/model_check.py summary $^ -o $(MODEL_CHECK_DIR)/summary.csv
+	python3 scripts/model_check.py summary $(filter %/rows.csv,$^) --listed $(MODEL_CHECK_LISTED) \
+	  -o $(MODEL_CHECK_DIR)/summary.csv
 	touch $@
 
 $(MODEL_CHECK_DIR)/top.v $(MODEL_CHECK_DIR)/ports.txt &: $(HANDOFF_DIR)/$(HANDOFF_NAME).v scripts/model_check.py
