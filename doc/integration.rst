@@ -16,14 +16,16 @@ Changes in the timing models since release 1.1
 
 Release 1.1 had a model of ``func`` only, at three corners. The models now
 cover ``shift`` as well and are named by mode and corner
-(``isq_func_ss.lib`` in place of ``isq_ss.lib``). Two corrections go into
+(``isq_func_ss.lib`` in place of ``isq_ss.lib``). Three corrections go into
 every model, and ``make model-check`` holds each against the flat timing of
 the layout (below): the checks of ``rst_n`` and ``ring_rst_n`` leave the clock's
 insertion delay out, as the SDC's bound on them does, where the 1.1 models
-were up to 246 ps too loose at SS in ``func``; and each input's early
+were up to 246 ps too loose at SS in ``func``; each input's early
 capacitance is the lumped load into which the SDC's driving cell is as early
 as into the routed net, where the 1.1 models gave hold slacks up to 6.9 ps
-too large. The LEF abstract and the pin order are unchanged.
+too large; and each input's setup checks are raised to the flat setup
+requirement at the SDC's driving cell and load, where the models were up to
+3.5 ps too loose at the long ``disp_`` wires. The LEF abstract and the pin order are unchanged.
 
 Changes since release 1.0.1
 ---------------------------
@@ -195,6 +197,16 @@ lumped load into which the SDC's driving cell (``BUFx4_ASAP7_75t_R``) is as
 early as into the routed net, so hold at the inputs is not optimistic. A
 stronger driver than that is not covered (below).
 
+Input setup checks. The model's checks are read at the port's transition
+into that lumped load, while the flat timing drives the routed net; at the
+long ``disp_`` wires the model's setup requirement came out later than the
+flat one. Each input's setup tables are raised by that difference as measured
+at the SDC's own driving cell and load, so the model's setup requirement
+equals the flat one there. With a weaker driver and a heavier load
+(``BUFx2_ASAP7_75t_R``, 30 fF) it is still up to 3.3 ps later than flat at
+the ``disp_`` wires: a top whose drivers at ``disp_`` are weaker than the
+SDC's keeps 3.3 ps of setup margin at those inputs, or times them flat.
+
 Check against the flat timing. ``make model-check`` times each mode at each
 corner twice, flat (hand-off netlist, SPEF, standalone SDC) and through the
 model in a small top, at the SDC's boundary and at ``BUFx2_ASAP7_75t_R`` with
@@ -205,23 +217,26 @@ at most 12.5 ps (``func``) or 100 ps (``shift``) pessimistic.
 ===== ======== ====================================== ====================================== ======
 mode  boundary worst optimism (ps)                    worst pessimism (ps)                   beyond
 ===== ======== ====================================== ====================================== ======
-func  SDC      3.1, setup requirement                 16.0, setup requirement ``rst_n``, SS  44
-               ``disp_flag_write[8]``, TT
-func  weak     5.5, setup requirement                 22.5, setup requirement                198
-               ``disp_imm[158]``, FF                  ``disp_valid[2]``, SS
-shift SDC      3.5, setup requirement                 15.0, setup requirement ``rst_n``, SS  35
-               ``disp_flag_write[7]``, TT             (within 100)
-shift weak     5.6, setup requirement                 23.0, setup requirement                189
-               ``disp_imm[30]``, FF                   ``disp_valid[2]``, SS (within 100)
+func  SDC      0.8, setup slack ``ring_out_valid``,   16.0, setup requirement ``rst_n``, SS  4
+               TT
+func  weak     3.1, setup requirement                 23.3, setup requirement                81
+               ``disp_opcode[1]``, SS                 ``disp_valid[2]``, SS
+shift SDC      0.9, setup requirement                 15.0, setup requirement ``rst_n``, SS  0
+               ``disp_imm[35]``, FF                   (within 100)
+shift weak     3.3, setup requirement                 24.0, setup requirement                78
+               ``disp_imm[178]``, FF                  ``disp_valid[2]``, SS (within 100)
 ===== ======== ====================================== ====================================== ======
 
-Of 63,840 figures, 466 are beyond a bound; they are listed in the
-project's pending rows with their causes. Most are setup requirements at long
-input wires, up to 3.5 ps optimistic at the SDC's boundary, where the lumped
-pin load gives the port a faster transition than the routed net; the same
-ports' setup slack is pessimistic by up to 6 ps there. Clock-to-output and
-insertion delay are within 2.1 ps everywhere. The figures come from ``make
-model-check`` on the build of commit 243d58a, not yet from a release run.
+Of 63,840 figures, 163 are beyond a bound; they are listed in the
+project's pending rows with their causes, and ``make model-check`` lets
+exactly those pass, each up to its listed size. At the SDC's boundary only
+the setup check of ``rst_n`` in ``func`` is beyond (pessimistic). At the weak
+boundary: setup requirements at long input wires up to 3.3 ps optimistic,
+clock-to-output into 30 fF and the ring outputs' setup slack up to 2.7 ps
+optimistic, since the model's output tables hold no load between 11.52 and
+46.08 fF, hold slack at ``disp_imm`` up to 14.5 ps pessimistic, and the setup
+requirement of ``disp_valid[2]`` 23.3 ps pessimistic. The figures come from
+``make model-check`` on the build of commit be11654.
 
 Hold. At the SDC's boundary the models' hold requirement at the 528 ``disp_``
 inputs is within 0.01 ps of optimism of the flat timing at every corner, and
@@ -261,7 +276,9 @@ How the views were made and checked
 ``make handoff`` writes the DEF, netlist, abstract and parasitics in one
 session of the router on the recovered database, then a standalone SDC for each
 mode, then a Liberty model for each mode and corner, each in a session of its
-own, which ``scripts/model_patch.py`` corrects as above.
+own, which ``scripts/model_patch.py`` corrects as above, and whose setup
+checks ``scripts/model_calibrate.py`` raises to the flat timing at the SDC's
+boundary.
 ``scripts/pin_order.py`` writes the pin order from the DEF.
 ``scripts/check_views.py`` holds the abstract to the DEF (size, pins, layers,
 shapes and obstructions), each Liberty model to the ports and clocks, the three

@@ -47,12 +47,15 @@ rel11-eco   bcf8f5c sign-off     +67.5     0         +7.6     0          0     8
 rel11-leak  bcf8f5c sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``signoff.rst``
 model-11    243d58a model check  n/a       n/a       n/a      n/a        n/a   980 beyond       ``timing_model.rst``
 model-111   243d58a model check  n/a       n/a       n/a      n/a        n/a   466 beyond       ``timing_model.rst``
+model-cal   be11654 model check  n/a       n/a       n/a      n/a        n/a   163 beyond       ``timing_model.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 model-11 and model-111 are ``make model-check`` on the build of 243d58a,
 with the models of release 1.1 (func only, also timed with the shift SDC) and
-with those of 243d58a; "beyond" counts the figures of 63,840 outside the
-bounds of the hand-off target.
+with those of 243d58a; model-cal is ``make model-check`` on the build of
+be11654, whose models have calibrated setup checks, with every miss listed;
+"beyond" counts the figures of 63,840 outside the bounds of the hand-off
+target.
 
 Rows marked "(work)" ran on a working state of the RTL before it was
 committed (route-C on the depth-16 netlist). The freeze and review rows are
