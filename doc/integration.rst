@@ -195,7 +195,7 @@ Input loads. Each input's capacitance is its wire's and pins' together, up to
 capacitance range, which OpenSTA takes for early analysis, is set to the
 lumped load into which the SDC's driving cell (``BUFx4_ASAP7_75t_R``) is as
 early as into the routed net, so hold at the inputs is not optimistic. A
-stronger driver than that is not covered (below).
+stronger driver gets a few ps of optimism at hold (below).
 
 Input setup checks. The model's checks are read at the port's transition
 into that lumped load, while the flat timing drives the routed net; at the
@@ -245,9 +245,13 @@ within 0.7 ps at the weak boundary; the block's worst hold at FF,
 model (sign-off's own timing gives +6.8 ps). So a top whose drivers at
 ``disp_`` are ``BUFx4_ASAP7_75t_R`` or weaker may time hold at the block's
 inputs from the model. A stronger driver shields more of the input wires than
-the early capacitance assumes, and no run measured it: a top with stronger
-drivers there times hold flat as well, with ``isq.v`` and ``isq.spef`` in place
-of the model, and keeps the block's hold at or above 0.
+the early capacitance assumes: with ``BUFx16f_ASAP7_75t_R`` and 10 fF, one run
+of the check gave hold slacks at ``disp_`` up to 2.4 ps optimistic at SS, 1.4
+ps at TT and 0.8 ps at FF (hold requirements within 0.8 ps; setup figures
+within 1.1 ps; runs/timing_model.rst). A top with drivers stronger than
+``BUFx4_ASAP7_75t_R`` at ``disp_`` keeps 2.4 ps of hold margin at those inputs
+(0.8 ps at FF), or times hold there flat, with ``isq.v`` and ``isq.spef`` in
+place of the model.
 
 Power
 -----

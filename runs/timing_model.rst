@@ -186,6 +186,38 @@ At the weak boundary the hold requirement and slack at ``disp_`` are within
 0.7 ps of optimism (``disp_valid[0]``, SS), and the hold slack is pessimistic
 by up to 14.5 ps (``disp_imm[158]``, SS).
 
+A stronger driver
+-----------------
+
+One run of the check at a third boundary, ``BUFx16f_ASAP7_75t_R`` with 10 fF,
+on the build of commit be11654::
+
+  make model-check MODEL_CHECK_BOUNDARIES=strong \
+    model_check_driver_strong=BUFx16f_ASAP7_75t_R model_check_load_strong=10 \
+    MODEL_CHECK_DIR=build/model_check_strong
+
+It ended in FAIL: 54 figures beyond a bound, 4 of them the listed ones of
+``rst_n``. The other 50 are hold slacks at ``disp_imm`` (44) and
+``disp_opcode`` (6) at SS, optimistic by up to 2.37 ps (``disp_imm[161]``);
+hold slack is optimistic by up to 1.42 ps at TT and 0.84 ps at FF, within the
+bound. The hold requirements are within 0.77 ps, and every setup figure
+within 1.1 ps of optimism. The cause is the early capacitance, which matches
+the SDC's weaker driver: the stronger one is earlier into the routed net than
+into that lumped load. The integration note (doc/integration.rst) asks a top
+with drivers stronger than ``BUFx4_ASAP7_75t_R`` at ``disp_`` for 2.4 ps of
+hold margin there, or flat timing.
+
+=====  ====== ================================ ============================== ======
+mode   corner worst optimism                   worst pessimism                beyond
+=====  ====== ================================ ============================== ======
+func   FF     1.0 setup req. ring_in_addr[1]   8.0 setup req. rst_n           0
+func   SS     2.4 hold slack disp_imm[161]     16.0 setup req. rst_n          27
+func   TT     1.4 hold slack disp_imm[163]     13.0 setup req. rst_n          2
+shift  FF     1.1 setup req. disp_ckpt_id[18]  6.0 setup slack disp_imm[151]  0
+shift  SS     2.4 hold slack disp_imm[161]     15.0 setup req. rst_n          25
+shift  TT     1.4 hold slack disp_imm[163]     12.0 setup req. rst_n          0
+=====  ====== ================================ ============================== ======
+
 Lines from the reports
 ----------------------
 
@@ -232,10 +264,11 @@ What failed or went unchecked
 - The timer's report gives slacks to about five significant figures: 0.01
   to 0.1 ps in ``func``, 1 ps for the slacks of ``shift``, whose period is
   10 ns. A figure of ``shift`` is known to about 0.5 ps.
-- Only two boundaries were tried. A driver stronger than
-  ``BUFx4_ASAP7_75t_R`` shields more of an input's wire, and the early
-  capacitance, matched to ``BUFx4_ASAP7_75t_R``, may then make hold
-  optimistic; no run measures it.
+- The check runs two boundaries. A driver stronger than
+  ``BUFx4_ASAP7_75t_R`` shields more of an input's wire than the early
+  capacitance, matched to ``BUFx4_ASAP7_75t_R``, allows for. One run at a
+  third boundary measured it (below); it is not part of ``make model-check``,
+  and its misses are the row ``timing_model:strong_driver_hold``.
 - The flat side of the check is laypnr's timer on the hand-off netlist and
   SPEF, not sign-off's timing; its worst hold at FF (+6.47 ps) differs from
   sign-off's (+6.8 ps).

@@ -185,8 +185,10 @@ Open:
   of `disp_valid[2]` 23.3 ps pessimistic. Three corrections were made on the
   inputs (reset checks from ideal clocks, early input loads, setup checks
   raised to the flat requirement at the SDC's boundary); the output tables
-  got none. A driver stronger than the SDC's at the inputs is not measured,
-  and the shift figures are read to about 0.5 ps.
+  got none. With a stronger driver (`BUFx16f`, one run outside the check),
+  hold slack at `disp_` is up to 2.4 ps optimistic at SS and 0.8 ps at FF;
+  doc/integration.rst asks such a top for that margin. The shift figures
+  are read to about 0.5 ps.
 
 ## Use
 
