@@ -236,7 +236,9 @@ clock-to-output into 30 fF and the ring outputs' setup slack up to 2.7 ps
 optimistic, since the model's output tables hold no load between 11.52 and
 46.08 fF, hold slack at ``disp_imm`` up to 14.5 ps pessimistic, and the setup
 requirement of ``disp_valid[2]`` 23.3 ps pessimistic. The figures come from
-``make model-check`` on the build of commit be11654.
+``make model-check`` on the build of commit be11654; the model check of the
+release run of 1.1.1, a clean checkout of commit ac00f5c, gave the same
+twelve summary rows.
 
 Hold. At the SDC's boundary the models' hold requirement at the 528 ``disp_``
 inputs is within 0.01 ps of optimism of the flat timing at every corner, and

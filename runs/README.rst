@@ -48,6 +48,10 @@ rel11-leak  bcf8f5c sign-off     +61.4     0         +6.8     0          0     5
 model-11    243d58a model check  n/a       n/a       n/a      n/a        n/a   980 beyond       ``timing_model.rst``
 model-111   243d58a model check  n/a       n/a       n/a      n/a        n/a   466 beyond       ``timing_model.rst``
 model-cal   be11654 model check  n/a       n/a       n/a      n/a        n/a   163 beyond       ``timing_model.rst``
+rel111-isq  ac00f5c sign-off     +75.1     0         +6.0     0          0     49,770 cells     ``signoff.rst``
+rel111-eco  ac00f5c sign-off     +67.5     0         +7.6     0          0     8,882.0 um2      ``signoff.rst``
+rel111-leak ac00f5c sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``signoff.rst``
+rel111-mod  ac00f5c model check  n/a       n/a       n/a      n/a        n/a   163 beyond       ``signoff.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 model-11 and model-111 are ``make model-check`` on the build of 243d58a,
@@ -56,6 +60,10 @@ with those of 243d58a; model-cal is ``make model-check`` on the build of
 be11654, whose models have calibrated setup checks, with every miss listed;
 "beyond" counts the figures of 63,840 outside the bounds of the hand-off
 target.
+
+rel111-isq, rel111-eco and rel111-leak are the three levels of one ``make
+signoff`` with the release bars in a clean checkout, release 1.1.1, and
+rel111-mod is the model check among that run's own checks.
 
 Rows marked "(work)" ran on a working state of the RTL before it was
 committed (route-C on the depth-16 netlist). The freeze and review rows are

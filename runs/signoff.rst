@@ -7,6 +7,53 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release 1.1.1: clean checkout at commit ac00f5c, release bars
+--------------------------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS="-j 8 --release"`` in a fresh clone of commit
+ac00f5c with an empty ``build/``, on a machine that had none of the earlier
+builds, rebuilt synthesis, the layout, the kit update, the ECO, the leakage
+recovery and the hand-off views with the six calibrated timing models (20
+minutes), then ran the whole sign-off of each level under the release bars
+and the project's own checks on each, the model check among them. It took 2
+hours 39 minutes, of which the three levels' sign-off runs took 41, 34 and 58
+minutes, with nothing else running beside them. The last lines of the three
+levels::
+
+    SIGNOFF PASS isq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS isq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS isq_leakage: 31 passed; not applicable: antenna, levels, faults
+
+``record`` passed on each level against ``signoff.csv`` (19, 20 and 19
+figures). On ``isq_leakage``, ``rebuilt`` found the committed LEF, pin order
+and six Liberty models (``func`` and ``shift`` at SS, TT and FF) equal to
+those built in the run::
+
+    PASS  rebuilt      8 of 8 items passed, 15 s
+
+The three DEFs are those of release 1.1 byte for byte: their digests match
+the ones recorded for release 1.1 below (``f01c6ba8...``, ``dbaaa785...``,
+``0494a485...``). The GDS digests differ from those of 1.1, since each GDS carries the date of its writing in
+its library header; no GDS of 1.1 was kept to compare further, and the GDS
+layer check of the run found again 11,303 placements of another flavour
+between the ECO's GDS and the recovered one and no other change. The
+recovered design's figures are those of release 1.1: setup +61.4 ps at SS,
+hold +6.8 ps at FF, 120.83 mW, leakage 301.36 against 749.18 uW at SS
+(59.77%), 37,140 stock-rule markers in the drc sample.
+
+The project's own checks passed on all three levels: floorplan and scan
+targets, SLVT share (2.2% on the recovered design), skew and insertion delay
+(45.5 ps and 301.7 to 347.3 ps on ``clk`` at SS on the recovered layout),
+scan flush through the 8 chains of each netlist, the X check of the RTL,
+equivalence of each final netlist with the RTL (three EQUIVALENT verdicts),
+the ECO's limits, the swap check and its bad copies, the leakage
+measurement, the GDS layer check and its failing case, the views check
+(1,334 pins, six models) and the model check, whose summary gave the twelve
+rows of the run at be11654 figure for figure (``timing_model.rst``) and
+ended::
+
+    model check: 12 runs, 163 figures beyond a bound, 163 of them listed in signoff/pending, 0 not listed: PASS
+
 Release 1.1: clean checkout at commit bcf8f5c, release bars
 -----------------------------------------------------------
 

@@ -61,7 +61,9 @@ everywhere (setup requirement of ``disp_imm[35]`` and ``disp_imm[38]`` in
 in ``func`` at SS and TT.
 
 The twelve runs of the 1.1.1 models (``build/model_check/summary.csv``, build
-of commit be11654):
+of commit be11654; the model check of the release run of 1.1.1, a clean
+checkout of commit ac00f5c, gave these rows figure for figure,
+``signoff.rst``):
 
 ===== ====== ======== ================================ ============================= ======
 mode  corner boundary worst optimism                   worst pessimism               beyond

@@ -40,21 +40,22 @@ A release is named by its commit on the main branch; no git tag marks it.
 | 1.0 | 8ec3cf1 | First sign-off of the frozen design and its kit-update ECO, with the hand-off views in `views/`. Its figures come from the clean-checkout `make signoff` at 8b7250c, whose layouts, sign-off configurations and views 8ec3cf1 keeps. |
 | 1.0.1 | 1054b04 | The ECO's hold repair pads no endpoint that already meets hold, so the ECO changes only the 315 banned instances (release 1.0 had added 193 padding buffers); the views are rebuilt from it. Two tag-reuse cases after a flush join the bench. The project's own DRC of the windows that sign-off leaves out is dropped. |
 | 1.1 | bcf8f5c | Leakage recovery on the ECO's database, signed off as a third level (`isq_leakage`): 11,303 cells swapped to a higher Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower, every path with at least 60 ps of setup at SS; the hand-off views come from it. Its figures come from the clean-checkout `make signoff` with the release bars at bcf8f5c, on all three levels. |
-| 1.1.1 | not yet | Timing models for `func` and `shift` at SS, TT and FF, with the reset checks, the early input loads and the input setup checks corrected, and a check of the models against the flat timing of the layout (`make model-check`). 163 of 63,840 figures of the check are beyond its bounds, all but four at a weaker boundary than the SDC's; they are listed, and the check lets exactly those pass up to their listed sizes. The clean-checkout release run has not yet ended. |
+| 1.1.1 | ac00f5c | Timing models for `func` and `shift` at SS, TT and FF, with the reset checks, the early input loads and the input setup checks corrected, and a check of the models against the flat timing of the layout (`make model-check`). 163 of 63,840 figures of the check are beyond its bounds, all but four at a weaker boundary than the SDC's; they are listed, and the check lets exactly those pass up to their listed sizes. The layouts are those of 1.1, byte for byte in their DEFs. Its figures come from the clean-checkout `make signoff` with the release bars at ac00f5c, on all three levels, the model check included. |
 
 ## Targets and results
 
 The frozen design, the kit-update ECO and the leakage recovery are signed
-off (release 1.1). The timing models of the coming release 1.1.1 are built
-and checked against the flat timing; they meet its bounds at the SDC's
-boundary but for the setup check of `rst_n`, and not everywhere at a weaker
-one, and those misses are listed. Its release run has not yet ended. One `make signoff SIGNOFF_OPTIONS="-j 8 --release"` in a clean checkout
-of commit bcf8f5c (release 1.1), with an empty `build/`, rebuilt the layout,
-the ECO, the leakage recovery and the hand-off views and ended in SIGNOFF PASS
+off (release 1.1.1). The timing models of `func` and `shift` are built from
+the recovered database and checked against its flat timing; they meet the
+check's bounds at the SDC's boundary but for the setup check of `rst_n`, and
+not everywhere at a weaker one, and those misses are listed. One `make
+signoff SIGNOFF_OPTIONS="-j 8 --release"` in a clean checkout of commit
+ac00f5c (release 1.1.1), with an empty `build/`, rebuilt the layout, the
+ECO, the leakage recovery and the hand-off views and ended in SIGNOFF PASS
 under the release bars for the frozen design (`isq`, 29 checks), the
 kit-update ECO (`isq_eco`, 30 checks) and the leakage recovery
-(`isq_leakage`, 31 checks), and the project's own checks passed on all three
-(runs/signoff.rst). Sign-off's drc runs the flow's deck on 44 of the
+(`isq_leakage`, 31 checks), and the project's own checks passed on all
+three, the model check among them (runs/signoff.rst). Sign-off's drc runs the flow's deck on 44 of the
 216 windows of each layout in a run, and passed with the markers of the rules
 that stock blocks also break counted and not judged. Further runs of its drc
 with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1,
@@ -63,7 +64,7 @@ with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1,
 The table gives each target for the frozen design (`isq`), the kit-update ECO
 (`isq_eco`) and the leakage recovery (`isq_leakage`) against the measured
 figure. Unless a row names another run, the figures come from the release
-run at bcf8f5c; runs/signoff.csv holds the figures recorded for the three
+run at ac00f5c; runs/signoff.csv holds the figures recorded for the three
 levels (the frozen design's by release 1.0, the ECO's by the run at b5e0cfa,
 the recovery's by the run at 5428708), which that run's `record` check held
 them to. Both SRAM views are typical only, so timing, power and drop figures that
@@ -94,8 +95,8 @@ touch them are estimates.
 | banned instances | none | 315 before the ECO | 0 (315 replaced by xp5 cells) | 0, none brought back in any Vt |
 | changed instances beyond replacements | at most 5% | | 0.00% (0 of 62,301); all changes 0.52% | only Vt swaps: 11,303 of 60,624, none added, removed or moved, 0 nets rerouted |
 | macros and pins moved | none | | none (frozen pins, pin order, placement) | none (frozen pins, pin order, placement, every routing and via layer) |
-| hand-off views | equal to the rebuilt ones | | LEF, 3 Liberty, pin order equal | LEF and pin order unchanged, 3 Liberty rebuilt, all equal (release 1.1); 6 Liberty (`func`, `shift`) equal in a run of `rebuilt` alone at 243d58a |
-| timing models against flat timing | at most 2 ps optimistic, 10 ps or 1% of the period pessimistic | | | not met, listed: at the SDC's boundary within 0.9 ps of optimism, and `rst_n`'s setup check 16.0 ps pessimistic; at a weaker one (`BUFx2`, 30 fF) up to 3.3 ps optimistic and 24.0 ps pessimistic; 163 of 63,840 figures beyond, all listed (`make model-check` on the build of be11654, runs/timing_model.rst) |
+| hand-off views | equal to the rebuilt ones | | LEF, 3 Liberty, pin order equal | LEF and pin order unchanged, 6 Liberty (`func`, `shift` at SS, TT, FF), all equal to the rebuilt ones (`rebuilt` 8 of 8) |
+| timing models against flat timing | at most 2 ps optimistic, 10 ps or 1% of the period pessimistic | | | not met, listed: at the SDC's boundary within 0.9 ps of optimism, and `rst_n`'s setup check 16.0 ps pessimistic; at a weaker one (`BUFx2`, 30 fF) up to 3.3 ps optimistic and 24.0 ps pessimistic; 163 of 63,840 figures beyond, all listed (`make model-check` on the build of be11654, runs/timing_model.rst; the same figures in the release run at ac00f5c) |
 | standard-cell leakage, SS | at least 40% below 1.0.1 | | 749.2 uW | 301.4 uW, 59.8% lower (TT 68.1%, FF 68.6%) |
 | power, TT, workload | | | 121.17 mW | 120.83 mW |
 
@@ -118,7 +119,8 @@ Closed:
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, power grid, scan swap and stitch, clock tree, routing, fill and GDS.
 - Sign-off of all three levels: SIGNOFF PASS under the release bars in the
-  clean-checkout run of release 1.1 at bcf8f5c (runs/signoff.rst).
+  clean-checkout run of release 1.1.1 at ac00f5c (runs/signoff.rst), as in
+  that of release 1.1 at bcf8f5c.
 - Kit-update ECO: the banned cells and the raised capacitance derived from the
   installed kit, all 315 banned instances replaced and no other instance
   changed, no macro or pin moved, +67.5 ps setup and +7.6 ps hold at the
@@ -131,8 +133,9 @@ Closed:
   wire or via moved; SIGNOFF PASS under the release bars (runs/leakage.rst).
 - Hand-off views built from the recovered database; LEF and pin order
   unchanged, Liberty models for `func` and `shift` at SS, TT and FF, equal
-  to a fresh build in a run of sign-off's `rebuilt` alone at 243d58a. The
-  models' check against the flat timing is open (below).
+  to those rebuilt in the release run of 1.1.1. The models' check against
+  the flat timing passes with its misses listed; those misses are open
+  (below).
 - The project's own checks on all levels: floorplan and scan targets, scan
   shift through every chain, four-state X check, SLVT share, skew and
   insertion delay, equivalence of the final netlists, the ECO's limits, and
@@ -171,7 +174,8 @@ Open:
 - The ECO's own timing reads hold at FF 1.7 ps below sign-off's, because it
   times both corners in one session with the frozen layout's port reference
   register. It changed no decision of the ECO (runs/kit_update.rst).
-- Timing models: `make model-check` on the build of be11654 leaves 163 of
+- Timing models: `make model-check` on the build of be11654, and again in
+  the release run at ac00f5c, leaves 163 of
   63,840 figures beyond its bounds (runs/timing_model.rst, the
   `timing_model` rows of signoff/pending, and the limits of
   flow/handoff/model_check_listed.csv, up to which the check lets them
