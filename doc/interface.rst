@@ -6,7 +6,9 @@ renames their flag groups, holds them in four queues of 17 entries and issues
 the oldest ready micro-op of each queue to its ALU port. This document gives
 what is seen at the ports and at the ring registers, cycle by cycle, for
 verification and for the units around the block. Every size below is for the
-built depth of 17 entries per queue (``QUEUE_DEPTH`` = 17).
+built depth of 17 entries per queue (``QUEUE_DEPTH`` = 17). At another
+``QUEUE_DEPTH`` the limits run from 1 to ``QUEUE_DEPTH``, reset to it, and
+bound the credit count.
 
 Conventions
 -----------
@@ -27,8 +29,9 @@ A reorder-buffer ID (``rob_id``) has 9 bits: an 8-bit index and a wrap bit
 
     younger(a, b) = (a[8] != b[8]) ? (a[7:0] < b[7:0]) : (a[7:0] > b[7:0])
 
-This holds only while fewer than 256 micro-ops are in flight, which the core
-guarantees.
+This holds only while the ``rob_id`` values from the oldest micro-op not yet
+retired to the newest one presented, gaps included, span fewer than 256, which
+the core guarantees.
 
 Flag groups are numbered 0 (carry), 1 (overflow) and 2 (sign, zero, auxiliary
 and parity). A 3-bit flag field has bit ``g`` for group ``g``. A field of three
@@ -169,7 +172,8 @@ and spends one credit for it.
 
 ``rob_id`` values increase in program order across the valid slots of a group
 and across groups. At most one micro-op of a group has ``disp_ckpt_take`` set,
-and its ``disp_ckpt_id`` names a checkpoint that no micro-op in flight holds.
+and its ``disp_ckpt_id`` names a checkpoint that no micro-op in flight holds. A
+checkpoint ID may be named again from the cycle in which its branch retires.
 
 Source readiness
 ~~~~~~~~~~~~~~~~
@@ -246,7 +250,8 @@ Issue
 
 Each queue offers at most one micro-op per cycle on its port. ``iss_valid``
 marks it. While ``iss_valid`` of a port is 0, every other field of that port
-keeps the value that it had in the previous cycle (zero after a core reset).
+keeps the value that it had in the previous cycle (zero from the first rising
+edge of ``clk`` in a core reset).
 
 Pipeline
 ~~~~~~~~
@@ -276,14 +281,16 @@ A load tag in cycle ``T`` makes matching integer sources ready as follows:
 ``ld_cancel[j]`` in ``T+1`` clears, at the end of ``T+1``, every ready bit that
 the tag of port ``j`` in ``T`` set speculatively, whatever the mode in ``T+1``.
 A new load tag in ``T+1`` that matches the same source sets it again.
-``ld_cancel[j]`` is 0 when ``ld_valid[j]`` was 0 in the previous cycle.
+``ld_cancel[j]`` is 0 when ``ld_valid[j]`` was 0 in the previous cycle. A
+load's tag appears again only after a cancel of it.
 
 A source is ready at the start of cycle ``t`` when it was presented ready, or
 when a wakeup of its tag took place at the end of a cycle from ``c-3`` to
-``t-1`` and was not cleared. For a flag source, the wakeup is the broadcast of
-the flag register that the micro-op sees for that group, at any time after its
-allocation, and a flag register whose writer has retired or has broadcast is
-ready.
+``t-1`` and was not cleared. For a load tag only tags of cycle ``c-1`` and
+later count, since rename covers older ones. For a flag source, the wakeup is
+the broadcast of the flag register that the micro-op sees for that group, at
+any time after its allocation, and a flag register whose writer has retired or
+has broadcast is ready.
 
 The broadcast of a micro-op that a flush in ``F`` removes is no wakeup for a
 group presented after ``F``. Every micro-op younger than ``fl_rob_id`` counts
@@ -295,12 +302,13 @@ Select
 ~~~~~~
 
 Each port has one broadcast slot per cycle. In cycle ``t`` a micro-op of queue
-``q`` requests when it is in the queue and all its used sources are ready.
-Its slot is the cycle ``t+L-1``, and the slot is taken when a micro-op of the
-same queue selected in an earlier cycle, and neither cancelled nor flushed,
-broadcasts in that cycle. A micro-op that writes neither an integer nor a flag
-register broadcasts nothing and takes no slot, but it still needs its own slot
-free to be selected.
+``q`` requests when it is in the queue and all its used sources are ready. Its
+slot is the cycle ``t+L-1``, and the slot is taken when a micro-op of the same
+queue selected in an earlier cycle, and neither cancelled nor flushed,
+broadcasts in that cycle. A slot held by a micro-op that a flush in ``F``
+removes still counts as taken for selection in ``F``, and is free from ``F+1``
+on. A micro-op that writes neither an integer nor a flag register broadcasts
+nothing and takes no slot, but it still needs its own slot free to be selected.
 
 * When the oldest requesting micro-op has its slot taken, no micro-op of
   latency 2 or more is selected in ``t``.
@@ -315,11 +323,13 @@ Cancel and select
 ~~~~~~~~~~~~~~~~~
 
 A micro-op selected in ``T+1`` is cancelled when a load cancel in ``T+1``
-leaves one of its sources not ready, that is, when ``ld_cancel[j]`` is 1 for
-a port ``j`` whose tag in ``T`` made the source ready speculatively and no
-other wakeup holds it. It stays in its queue, loses that ready bit, does not broadcast, frees
-its broadcast slot and never appears on ``iss_`` from that selection. It
-returns no credit. No dependant of a cancelled micro-op wakes from it.
+leaves one of its sources not ready, that is, when ``ld_cancel[j]`` is 1 for a
+port ``j`` whose tag in ``T`` made the source ready speculatively and no wakeup
+before ``T+1`` holds it. A new tag in ``T+1`` sets the bit again but does not
+keep the selection, since that tag's data comes later. It stays in its queue,
+loses that ready bit, does not broadcast, frees its broadcast slot and never
+appears on ``iss_`` from that selection. It returns no credit. No dependant of
+a cancelled micro-op wakes from it.
 
 Flush
 -----
@@ -433,8 +443,10 @@ register's value at that edge. Every other packet leaves unchanged. While
 
 The core works on its own copy of the five registers. After each change on the
 ring side, the new values reach the core through a request and acknowledge
-handshake, within eight ``ring_clk`` periods, and all five together. A limit or
-mode change takes effect at the core from the cycle in which the copy arrives.
+handshake, within eight ``ring_clk`` periods, and all five together. A transfer
+carries the values at its start, so changes made while a transfer is under way
+reach the core together in the next one. A limit or mode change takes effect at
+the core from the cycle in which the copy arrives.
 
 Resets
 ------
@@ -456,9 +468,10 @@ defaults.
 Count the first rising edge of ``clk`` at which ``rst_n`` is 1 as edge 1. After
 edge 4, ``disp_ready`` is 1 and a group can be accepted. ``crd_count`` stays 0
 until a micro-op leaves or a limit rises, since rename starts with the default
-credits (section Credits). The core domain also asks
-the ring node for a fresh copy of its registers, which arrives as a limit and
-mode change.
+credits (section Credits). The core domain also asks the ring node for a fresh
+copy of its registers, which arrives as a limit and mode change. With the ring
+domain out of reset, the fresh copy is in force at the core within eight
+``ring_clk`` periods of edge 1.
 
 ``ld_valid``, ``fl_valid`` and ``rt_valid`` are 0 until a micro-op has been
 dispatched after the reset.
@@ -469,10 +482,11 @@ Ring reset (``ring_rst_n``)
 The ring registers return to their defaults and packets held in the node are
 dropped. ``ring_in_ready`` is 0 from the assertion of the reset, and
 ``ring_out_valid`` from the first rising edge of ``ring_clk`` in the reset,
-until the reset ends. Count the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is 1
-as edge 1. After edge 2, ``ring_in_ready`` is 1, so the first packet is taken
-at edge 3. A packet presented earlier waits at the port. The defaults are sent
-to the core as a new transfer. A transfer under way when
+until the reset ends. Count the first rising edge of ``ring_clk`` at which
+``ring_rst_n`` is 1 as edge 1. After edge 2, ``ring_in_ready`` is 1, so the
+first packet is taken at edge 3. A packet presented earlier waits at the port.
+The defaults are sent to the core as a new transfer, and they are in force at
+the core within eight ``ring_clk`` periods of edge 2. A transfer under way when
 the reset falls completes with the value that it carries. The core keeps
 running on its copy until the new one arrives.
 
