@@ -461,9 +461,10 @@ Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The queues, the dispatch and issue pipelines, the broadcast slots, the flag
-rename and the credit counts are emptied. ``iss_valid`` and ``disp_ready`` are
-0 and ``crd_count`` is 0. The core copy of the ring registers returns to the
-defaults.
+rename and the credit counts are emptied. ``disp_ready``, ``crd_count`` and
+``iss_valid`` are 0 from the assertion of the reset, so no group is accepted,
+no credit returned and no micro-op issued once it is asserted. The core copy of
+the ring registers returns to the defaults.
 
 Count the first rising edge of ``clk`` at which ``rst_n`` is 1 as edge 1. After
 edge 4, ``disp_ready`` is 1 and a group can be accepted. ``crd_count`` stays 0
@@ -487,8 +488,10 @@ until the reset ends. Count the first rising edge of ``ring_clk`` at which
 first packet is taken at edge 3. A packet presented earlier waits at the port.
 The defaults are sent to the core as a new transfer, and they are in force at
 the core within eight ``ring_clk`` periods of edge 2. A transfer under way when
-the reset falls completes with the value that it carries. The core keeps
-running on its copy until the new one arrives.
+the reset is asserted, or started at the first rising edge of ``ring_clk`` in
+the reset, completes with the value that it carries, and a ring reset never
+gives the core a mix of old and new bits. The core keeps running on its copy
+until the new one arrives.
 
 Test
 ----

@@ -315,7 +315,12 @@ D1 and D2 also compare against the flag broadcasts of their cycle.
 Dispatch ready
 ~~~~~~~~~~~~~~
 
-``disp_ready`` is a register and is decided one cycle ahead. Because a group is
+``disp_ready`` is a register, decided one cycle ahead, ANDed at the port with
+the ``released`` output of the core reset synchronizer (its second flop, ahead
+of the test bypass). That flop clears as soon as ``rst_n`` is asserted, so
+``disp_ready`` is 0 from the assertion on and no group is accepted into logic
+in reset. ``crd_count`` and ``iss_valid`` are gated at the port in the same way.
+The dispatch logic itself uses the register. Because a group is
 allocated only in the cycle after its acceptance, the decision must subtract
 the flag writers of the group accepted in the current cycle from the registers
 that remain after the current cycle's allocation, and those must still cover
@@ -487,6 +492,21 @@ transfer is under way. The data is then stable whenever the core samples it,
 and the core cannot capture a mix of old and new bits (design review, finding
 R7).
 
+The owned registers, the source and the request change only at edges of
+``ring_clk``. A register (``running``) loads the ring reset synchronizer's
+first stage, so it holds the synchronized reset but falls at the first edge
+after the assertion instead of at the assertion. The clear and the write of
+the owned registers, the start of a transfer and the request's next state are
+formed from it, so the asynchronous assertion of ``ring_rst_n`` reaches no
+next state or enable of a register that feeds the source word or that the
+reset leaves uncleared. A transfer may start at the first edge after the
+assertion, with the values that the owned registers held before it, and the
+owned registers return to the defaults at the second. A write is judged with
+``running`` where ``ring_in_ready`` has the synchronizer's ``released``
+output; the two differ only at the first edge after an assertion, where a
+register may take a write that the sender sees refused and sends again after
+the reset.
+
 Resets
 ------
 
@@ -494,23 +514,26 @@ Resets
 a two-flop reset synchronizer (``isq_reset_sync``) in the domain of each. All
 other registers reset synchronously from the synchronized reset. Each domain
 can be reset while the other runs, and no port accepts a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. No register that a reset leaves uncleared takes
+that reset's asynchronous assertion into its next state or enable; ``make
+reset-paths`` searches the synthesized netlist for such paths.
 
 =============== ================================================================================
 reset           effect
 =============== ================================================================================
 core alone      Queues, dispatch and issue pipelines, delay lines, wakeup history and flag
                 rename are emptied, and ``disp_ready``, ``iss_valid`` and ``crd_count``
-                are 0. The credit counts start at the default limits, as rename's own
-                counters do, so no credit is returned at start-up. The core copy of the
-                ring registers returns to the defaults. After release the core raises
+                are 0 from the assertion of ``rst_n``. The credit counts start at the
+                default limits, as rename's own counters do, so no credit is returned at
+                start-up. The core copy of the ring registers returns to the defaults. After release the core raises
                 ``disp_ready`` and requests a fresh copy from the ring node, which takes
                 effect as any limit change does.
 ring alone      The ring registers return to their defaults and packets held in the node
                 are dropped. ``ring_in_ready`` falls with the reset synchronizer as soon as
                 ``ring_rst_n`` is asserted, so no packet is taken into a node in reset, and
                 ``ring_out_valid`` falls at the next edge of ``ring_clk``. A
-                transfer under way completes with the value it carries. After release the
+                transfer under way, or started at the first edge in the reset,
+                completes with the value it carries. After release the
                 defaults are sent to the core as a new transfer, and the core runs on the
                 copy it holds until then.
 =============== ================================================================================

@@ -76,23 +76,27 @@ module isq #(
 
   // resets
   logic reset_n;
+  logic released;
   logic ring_reset_n;
   logic ring_released;
+  logic ring_reset_next_n;
 
   isq_reset_sync u_core_reset (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .test_mode (test_mode),
-    .reset_n   (reset_n),
-    .released  ()
+    .clk          (clk),
+    .arst_n       (rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .released     (released),
+    .reset_next_n ()
   );
 
   isq_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .arst_n    (ring_rst_n),
-    .test_mode (test_mode),
-    .reset_n   (ring_reset_n),
-    .released  (ring_released)
+    .clk          (ring_clk),
+    .arst_n       (ring_rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (ring_reset_n),
+    .released     (ring_released),
+    .reset_next_n (ring_reset_next_n)
   );
 
   // register ring
@@ -102,24 +106,39 @@ module isq #(
   isq_ring #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_ring (
-    .ring_clk         (ring_clk),
-    .ring_reset_n     (ring_reset_n),
-    .ring_released    (ring_released),
-    .clk              (clk),
-    .core_reset_n     (reset_n),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_write    (ring_in_write),
-    .ring_in_addr     (ring_in_addr),
-    .ring_in_data     (ring_in_data),
-    .ring_in_ready    (ring_in_ready),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_write   (ring_out_write),
-    .ring_out_addr    (ring_out_addr),
-    .ring_out_data    (ring_out_data),
-    .ring_out_ready   (ring_out_ready),
-    .core_queue_limit (queue_limit),
-    .core_spec_wakeup (spec_wakeup)
+    .ring_clk          (ring_clk),
+    .ring_reset_n      (ring_reset_n),
+    .ring_released     (ring_released),
+    .ring_reset_next_n (ring_reset_next_n),
+    .clk               (clk),
+    .core_reset_n      (reset_n),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_write     (ring_in_write),
+    .ring_in_addr      (ring_in_addr),
+    .ring_in_data      (ring_in_data),
+    .ring_in_ready     (ring_in_ready),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_write    (ring_out_write),
+    .ring_out_addr     (ring_out_addr),
+    .ring_out_data     (ring_out_data),
+    .ring_out_ready    (ring_out_ready),
+    .core_queue_limit  (queue_limit),
+    .core_spec_wakeup  (spec_wakeup)
   );
+
+  // ports that complete a transfer
+  // The dispatch ready, the credit returns and the issue valids are registers cleared at the first
+  // edge of clk in a core reset. The released flop of the core reset synchronizer clears at once on
+  // the assertion of rst_n, so these ports are 0 from the assertion on, and no group is accepted,
+  // no credit returned and no micro-op issued while the core domain is in reset. It is taken
+  // ahead of the test bypass, as ring_in_ready is.
+  logic        disp_ready_q;
+  logic [19:0] crd_count_q;
+  logic [3:0]  iss_valid_q;
+
+  assign disp_ready = disp_ready_q & released;
+  assign crd_count  = crd_count_q & {20{released}};
+  assign iss_valid  = iss_valid_q & {4{released}};
 
   // broadcast buses
   logic [3:0]  bcast_dst_valid;
@@ -209,8 +228,8 @@ module isq #(
     .disp_rob_id             (disp_rob_id),
     .disp_ckpt_id            (disp_ckpt_id),
     .disp_ckpt_take          (disp_ckpt_take),
-    .disp_ready              (disp_ready),
-    .crd_count               (crd_count),
+    .disp_ready              (disp_ready_q),
+    .crd_count               (crd_count_q),
     .d1_valid                (d1_valid),
     .d1_flag_read            (d1_flag_read),
     .d1_flag_write           (d1_flag_write),
@@ -373,7 +392,7 @@ module isq #(
     .now_flag_valid          (now_flag_valid[0]),
     .now_kill                (now_kill[0]),
     .flush_removed           (flush_removed[0 +: 5]),
-    .iss_valid               (iss_valid[0]),
+    .iss_valid               (iss_valid_q[0]),
     .iss_opcode              (iss_opcode[0 +: 16]),
     .iss_imm                 (iss_imm[0 +: 64]),
     .iss_src1_tag            (iss_src1_tag[0 +: 8]),
@@ -447,7 +466,7 @@ module isq #(
     .now_flag_valid          (now_flag_valid[1]),
     .now_kill                (now_kill[1]),
     .flush_removed           (flush_removed[5 +: 5]),
-    .iss_valid               (iss_valid[1]),
+    .iss_valid               (iss_valid_q[1]),
     .iss_opcode              (iss_opcode[16 +: 16]),
     .iss_imm                 (iss_imm[64 +: 64]),
     .iss_src1_tag            (iss_src1_tag[8 +: 8]),
@@ -521,7 +540,7 @@ module isq #(
     .now_flag_valid          (now_flag_valid[2]),
     .now_kill                (now_kill[2]),
     .flush_removed           (flush_removed[10 +: 5]),
-    .iss_valid               (iss_valid[2]),
+    .iss_valid               (iss_valid_q[2]),
     .iss_opcode              (iss_opcode[32 +: 16]),
     .iss_imm                 (iss_imm[128 +: 64]),
     .iss_src1_tag            (iss_src1_tag[16 +: 8]),
@@ -595,7 +614,7 @@ module isq #(
     .now_flag_valid          (now_flag_valid[3]),
     .now_kill                (now_kill[3]),
     .flush_removed           (flush_removed[15 +: 5]),
-    .iss_valid               (iss_valid[3]),
+    .iss_valid               (iss_valid_q[3]),
     .iss_opcode              (iss_opcode[48 +: 16]),
     .iss_imm                 (iss_imm[192 +: 64]),
     .iss_src1_tag            (iss_src1_tag[24 +: 8]),

@@ -4,6 +4,7 @@ module isq_ring #(
   input  logic        ring_clk,
   input  logic        ring_reset_n,
   input  logic        ring_released,
+  input  logic        ring_reset_next_n,
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        ring_in_valid,
@@ -48,18 +49,31 @@ module isq_ring #(
   assign limit_address = ring_in_addr[7:2] == 6'b010000;
   assign spec_address = ring_in_addr == 8'h44;
   assign limit_legal = ring_in_data != 16'd0 && ring_in_data <= 16'(QUEUE_DEPTH);
-  assign register_write = take && ring_in_write && ((limit_address && limit_legal) || spec_address);
+  // The owned registers feed the source word of the transfer to the core, so they change only at edges
+  // of ring_clk, and all bits of a word together. running holds the synchronized ring reset but falls
+  // at the first edge after the assertion instead of at the assertion, so the asynchronous assertion
+  // of ring_rst_n reaches no next state or enable of these registers, of the source and of the
+  // request. A write is judged with running where the port's ready has ring_released; the two differ
+  // only at the first edge after an assertion, and the reset clears the register at the next.
+  logic running;
+
+  always_ff @(posedge ring_clk) begin
+    running <= ring_reset_next_n;
+  end
+
+  assign register_write = ring_in_valid && running && !skid_valid && ring_in_write &&
+                          ((limit_address && limit_legal) || spec_address);
 
   // ring registers
   logic [3:0][4:0] queue_limit;
   logic            spec_wakeup;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!running) begin
       queue_limit <= {4{DEFAULT_LIMIT}};
       spec_wakeup <= 1'b1;
-    end else if (take && ring_in_write) begin
-      if (limit_address && limit_legal)
+    end else if (register_write) begin
+      if (limit_address)
         queue_limit[ring_in_addr[1:0]] <= ring_in_data[4:0];
       if (spec_address)
         spec_wakeup <= ring_in_data[0];
@@ -153,19 +167,23 @@ module isq_ring #(
     .q       (fresh_copy_ring)
   );
 
-  assign start = ring_reset_n && request == acknowledge_ring && (pending || fresh_copy_ring);
+  // the transfer starts from registers alone, as the owned registers change
+  assign start = running && request == acknowledge_ring && (pending || fresh_copy_ring);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n)
+      pending <= 1'b1;
+    else
+      pending <= register_write || (pending && !start);
+  end
 
   // a ring reset keeps a request under way, and clears it only while the core is in reset too,
-  // which gives the handshake a known state at power-up. The source does not change then.
+  // which gives the handshake a known state at power-up
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
-      pending <= 1'b1;
+    if (!running)
       request <= request && core_running_ring;
-    end else begin
-      pending <= register_write || (pending && !start);
-      if (start)
-        request <= !request;
-    end
+    else if (start)
+      request <= !request;
   end
 
   // loaded only between transfers, and never reset, so the core always captures a stable word

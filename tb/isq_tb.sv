@@ -3257,6 +3257,14 @@ module isq_tb;
   always @(negedge clk)
     if ($realtime > period_ns * 0.75) core_cycle();
 
+  // the core domain is in reset from the assertion of rst_n, so the dispatch port accepts nothing
+  // and no credit or micro-op leaves from then on
+  always @(negedge rst_n) begin
+    #0.01;
+    if (disp_ready !== 1'b0 || crd_count !== '0 || iss_valid !== '0)
+      fail($sformatf("right after rst_n was asserted: disp_ready %b, crd_count %h, iss_valid %b, not 0", disp_ready, crd_count, iss_valid));
+  end
+
   always @(negedge ring_clk) begin
     if ($realtime > RING_PHASE) begin
       ring_cycle();
