@@ -10,7 +10,7 @@ SIGNOFF_OPTIONS ?= -j 8
 
 .PHONY: all bench mutants coverage early floorplan-check ci signoff own-checks eco-own-checks leakage-own-checks
 .PHONY: kit-update kit-update-cases model-check-input-cases
-.PHONY: clean readme-picture equivalence-placed
+.PHONY: clean readme-picture equivalence-placed reset-paths reset-paths-cases
 
 all: pnr-place
 
@@ -22,6 +22,7 @@ STAMP_DIR := build/stamps
 STAMP_ARGUMENTS = --stamp $(STAMP_DIR)/platform.stamp $(FLOW_HOME)/platforms/asap7
 
 include tools/synth.mk
+include tools/synth_cases.mk
 include tools/pnr.mk
 include tools/eco.mk
 include eco/eco_check.mk
@@ -50,7 +51,7 @@ floorplan-check: pnr-check
 
 # what every landing runs
 ci: bench coverage mutants kit-update-cases leakage-measure-cases model-check-input-cases pnr-place equivalence-placed early \
-  floorplan-check
+  floorplan-check reset-paths reset-paths-cases
 
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
@@ -74,6 +75,8 @@ own-checks: pnr-final
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory x-check
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory reset-paths NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory reset-paths-cases
 
 # the same on the ECO's database, with the ECO's own limits
 eco-own-checks: eco
@@ -81,6 +84,7 @@ eco-own-checks: eco
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory reset-paths NETLIST=$(ECO_DIR)/final.v
 
 # the same on the recovered database, with the swap's own limits, the leakage saving, the view check and the check
 # of the timing models against the flat timing
@@ -93,8 +97,45 @@ leakage-own-checks: leakage handoff
 	$(MAKE) --no-print-directory leakage-gds-check-cases
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(LEAKAGE_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(LEAKAGE_DIR)/final.v
+	$(MAKE) --no-print-directory reset-paths NETLIST=$(LEAKAGE_DIR)/final.v
 	$(MAKE) --no-print-directory model-check-cases
 	$(MAKE) --no-print-directory model-check
+
+# paths from the assertion of each reset to the storage that it leaves uncleared (scripts/reset_paths.tcl), on
+# the synthesized netlist or on NETLIST; each run writes its report to build/reset_paths/FOLDER_FILE/report.txt
+RESET_PATHS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RESET_PATHS_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(RESET_PATHS_LIB_DIR)/asap7sc7p5t_, \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+  $(RESET_PATHS_LIB_DIR)/fakeregfile_32x46.lib $(RESET_PATHS_LIB_DIR)/fakeram7_64x21.lib
+RESET_PATHS_NETLIST := $(if $(filter command line environment%,$(origin NETLIST)),$(NETLIST),$(SYNTH_DIR)/synth.v)
+RESET_PATHS_DIR := build/reset_paths
+# named by the netlist's folder and file, such as pnr_final
+RESET_PATHS_NAME := $(notdir $(patsubst %/,%,$(dir $(RESET_PATHS_NETLIST))))_$(basename $(notdir $(RESET_PATHS_NETLIST)))
+
+# netlist $(1) into folder $(2); passes only on the verdict line of a finished run
+reset_paths_run = { rm -rf $(2) && mkdir -p $(2) && \
+  RESET_PATHS_LIBERTY="$(RESET_PATHS_LIBS)" RESET_PATHS_NETLIST=$(abspath $(1)) \
+  RESET_PATHS_RESETS="rst_n u_core_reset ring_rst_n u_ring_reset" RESET_PATHS_REPORT=$(abspath $(2))/report.txt \
+  sta -no_init -exit scripts/reset_paths.tcl > $(2)/sta.log 2>&1; status=$$?; \
+  grep -h "^reset \|^RESET PATHS" $(2)/report.txt 2>/dev/null; \
+  test $$status -eq 0 && grep -q "^RESET PATHS PASS" $(2)/report.txt || { tail -n 5 $(2)/sta.log; false; }; }
+
+reset-paths: $(RESET_PATHS_NETLIST)
+	@$(call reset_paths_run,$(RESET_PATHS_NETLIST),$(RESET_PATHS_DIR)/$(RESET_PATHS_NAME))
+
+# the check on the RTL with the transfer start formed from the ring reset again, which must fail on the paths
+# from ring_rst_n to the source word and the request
+reset-paths-cases: $(SYNTH_CASE_DIR)/reset_paths_ring_start/synth.v
+	@mkdir -p $(RESET_PATHS_DIR)
+	@if ( $(call reset_paths_run,$<,$(RESET_PATHS_DIR)/case_ring_start) ) > $(RESET_PATHS_DIR)/case_ring_start.log; then \
+	  echo "reset-paths passed the bad input reset_paths_ring_start"; exit 1; fi
+	@grep -q "^RESET PATHS FAIL" $(RESET_PATHS_DIR)/case_ring_start/report.txt && \
+	  grep -q "reached: u_ring.request" $(RESET_PATHS_DIR)/case_ring_start/report.txt && \
+	  grep -q "reached: u_ring.source\[20\]" $(RESET_PATHS_DIR)/case_ring_start/report.txt || \
+	  { echo "reset-paths failed the bad input reset_paths_ring_start for another reason"; \
+	    cat $(RESET_PATHS_DIR)/case_ring_start.log; exit 1; }
+	@echo "reset-paths fails the bad input reset_paths_ring_start on the request and the source word, as it must"
 
 # kit update: banned cells, layer RC and extraction rules with the raised capacitance
 kit-update: $(ECO_KIT_FILES)
