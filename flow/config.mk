@@ -68,7 +68,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY                    = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # scan chains
 export SCAN_CHAINS        = 8
@@ -87,9 +87,10 @@ export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC_FILE      = $(SDC_FILE)
 
-# setup is repaired to 60 ps of slack at the slow corner, which the late kit update spends on added
-# wire capacitance and replaced cells
-export SETUP_SLACK_MARGIN = 60
+# setup is repaired to 70 ps of slack at the slow corner. The late kit update spends part of it on added
+# wire capacitance and replaced cells (up to 11 ps where an OAI21x1 on a flush path becomes an OAI21xp5
+# with a buffer), and the ECO and the leakage recovery keep 60 ps
+export SETUP_SLACK_MARGIN = 70
 
 # hold is repaired 10 ps past the 8 ps of uncertainty, for the change from estimated to extracted wires
 export HOLD_SLACK_MARGIN = 10

@@ -23,8 +23,32 @@ read_sdc $::env(POST_CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The clock gates whose enables come from the flush and load ports close the latest paths of the block:
+# their clock arrives at the top of a gated subtree, well before the registers, and the enable has come
+# through the flush compare or the wakeup. The SLVT gate takes about 23 ps less setup than the RVT one.
+set fast_gates 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_R"] {
+  set late 0
+  foreach start [get_fanin -to [get_pins [get_full_name $gate]/ENA] -flat -startpoints_only] {
+    if { [regexp {^(fl|ld)_} [get_full_name $start]] } {
+      set late 1
+      break
+    }
+  }
+  if { $late } {
+    set inst [[ord::get_db_block] findInst [get_full_name $gate]]
+    set master [regsub {_R$} [[$inst getMaster] getName] {_SL}]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr fast_gates
+  }
+}
+puts "clock gates with enables from fl_ or ld_, now SLVT: $fast_gates"
+
+source $::env(FLOW_DIR)/port_buffers.tcl
+hold_port_buffers 1
 repair_timing_helper
 detailed_placement
+hold_port_buffers 0
 check_placement -verbose
 estimate_parasitics -placement
 report_tns

@@ -119,7 +119,10 @@ dict for {key pins} $groups {
   set driver [$block findInst $driver_name]
   set leaf_input [input_net $driver]
   set parent [driver_of $leaf_input]
-  if { $parent != "" && [is_buffer $parent] && [string match BUF* [[$parent getMaster] getName]] } {
+  # never onto the clock port's own net, whose driver outside the block would then carry every
+  # SRAM buffer and slow the whole tree
+  if { $parent != "" && [is_buffer $parent] && [string match BUF* [[$parent getMaster] getName]] &&
+       [driver_of [input_net $parent]] != "" } {
     set leaf_input [input_net $parent]
   }
   set name "sram_clock_buffer_$count"
