@@ -3,9 +3,10 @@ ECO_DIR      ?= build/eco
 ECO_KIT_DIR  ?= build/kit
 ECO_THREADS  ?= 4
 
-# setup slack kept at each replaced cell, and the margins of the repair after the replacements, in ps
-ECO_REPLACE_RESERVE ?= 20
-ECO_SETUP_MARGIN    ?= 10
+# setup slack kept at each replaced cell, and the margins of the repair after the replacements, in ps; setup
+# keeps the 60 ps that the leakage recovery holds as its floor on this database
+ECO_REPLACE_RESERVE ?= 60
+ECO_SETUP_MARGIN    ?= 60
 ECO_HOLD_MARGIN     ?= 0
 
 # the router's hold repair also pads endpoints that already meet the margin (RSZ-9495: 334 endpoints and 193

@@ -57,7 +57,8 @@ STAMP_ARGUMENTS += --stamp $(PNR_STAMPS)/settings.stamp tools/pnr.mk --setting '
   --setting 'DONT_USE_CELLS=$(PNR_DONT_USE)'
 
 PNR_FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl
-PNR_TREE_HOOKS := flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/post_cts.tcl flow/parasitics.tcl
+PNR_TREE_HOOKS := flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/post_cts.tcl flow/parasitics.tcl \
+  flow/port_buffers.tcl
 
 # the flow reads config.mk at every step and the wire values at every design load, so both go in
 # with the first step, which loads the netlist
@@ -69,7 +70,7 @@ STAMP_ARGUMENTS += \
   --stamp $(PNR_STAMPS)/2_4_floorplan_pdn.stamp flow/pdn.tcl \
   --stamp $(PNR_STAMPS)/check.stamp flow/check_design.tcl \
   --stamp $(PNR_STAMPS)/3_1_place_gp_skip_io.stamp flow/scan_stitch.tcl \
-  --stamp $(PNR_STAMPS)/3_6_place_repair_timing.stamp flow/dont_use.tcl \
+  --stamp $(PNR_STAMPS)/3_6_place_repair_timing.stamp flow/place_repair.tcl flow/dont_use.tcl flow/port_buffers.tcl \
   --stamp $(PNR_STAMPS)/write_netlist.stamp flow/write_netlist.tcl \
   --stamp $(PNR_STAMPS)/report_placed.stamp flow/report_placed.tcl \
   --stamp $(PNR_STAMPS)/4_cts.stamp $(PNR_TREE_HOOKS) --setting 'CTS_ARGS=$(PNR_CTS_ARGS)' \
