@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the design tools come with the machine and cannot be installed by the project
 status=0
-for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad yosys klayout; do
+for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad sta yosys klayout; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     echo "missing tool: $tool"
     status=1
