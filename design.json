@@ -2,6 +2,7 @@
   "top": "isq",
   "files": [
     "rtl/isq_reset_sync.sv",
+    "rtl/isq_reset_edge.sv",
     "rtl/isq_sync.sv",
     "rtl/isq_clock_gate.sv",
     "rtl/isq_payload_ram.sv",

@@ -489,9 +489,8 @@ first packet is taken at edge 3. A packet presented earlier waits at the port.
 The defaults are sent to the core as a new transfer, and they are in force at
 the core within eight ``ring_clk`` periods of edge 2. A transfer under way when
 the reset is asserted, or started at the first rising edge of ``ring_clk`` in
-the reset, completes with the value that it carries, and a ring reset never
-gives the core a mix of old and new bits. The core keeps running on its copy
-until the new one arrives.
+the reset, completes with the value that it carries. The core keeps running on
+its copy until the new one arrives.
 
 Test
 ----

@@ -234,7 +234,7 @@ module                        function                                          
 ``isq_ring``                  register ring node and the crossing to ``clk``       500
 wrappers                      ``isq_payload_ram``, ``isq_checkpoint_ram``,
                               ``isq_clock_gate``, ``isq_sync``,
-                              ``isq_reset_sync``
+                              ``isq_reset_sync``, ``isq_reset_edge``
 total                                                                              about 46,000
 ============================= ==================================================== ============
 
@@ -492,31 +492,31 @@ transfer is under way. The data is then stable whenever the core samples it,
 and the core cannot capture a mix of old and new bits (design review, finding
 R7).
 
-The owned registers, the source and the request change only at edges of
-``ring_clk``. A register (``running``) loads the ring reset synchronizer's
-first stage, so it holds the synchronized reset but falls at the first edge
-after the assertion instead of at the assertion. The clear and the write of
-the owned registers, the start of a transfer and the request's next state are
-formed from it, so the asynchronous assertion of ``ring_rst_n`` reaches no
-next state or enable of a register that feeds the source word or that the
-reset leaves uncleared. A transfer may start at the first edge after the
-assertion, with the values that the owned registers held before it, and the
-owned registers return to the defaults at the second. A write is judged with
-``running`` where ``ring_in_ready`` has the synchronizer's ``released``
-output; the two differ only at the first edge after an assertion, where a
-register may take a write that the sender sees refused and sends again after
-the reset.
+The source and the request are not cleared by a ring reset, so they must not
+see its asynchronous assertion either. A register (``running``) follows the
+synchronized ring reset one edge later, and the start of a transfer and the
+request's next state are formed from it. The assertion then reaches neither
+the source's enable nor the request's next state, and a transfer may still
+start at the first edge after the assertion. The word that it loads is what
+the owned registers held before that edge. Those registers are cleared by the
+reset and take its assertion at the edge in whose setup window it falls, so a
+transfer that starts at the next edge could load a mix of old and new bits if
+``running`` missed the assertion at that same edge. The synchronizer's output
+reaches ``running`` directly and the owned registers through their clear and
+write logic, so ``running`` sees it first in the layout (runs/reset.rst), but
+no structure excludes the case.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a two-flop reset synchronizer (``isq_reset_sync``) in the domain of each. All
-other registers reset synchronously from the synchronized reset. Each domain
-can be reset while the other runs, and no port accepts a transfer while the
-logic behind it is in reset. No register that a reset leaves uncleared takes
-that reset's asynchronous assertion into its next state or enable; ``make
-reset-paths`` searches the synthesized netlist for such paths.
+other registers reset synchronously from the synchronized reset, and in the
+ring node from ``ring_running`` (section Register ring and its crossing). Each
+domain can be reset while the other runs, and no port accepts a transfer while
+the logic behind it is in reset. No register that a reset leaves uncleared
+takes that reset's asynchronous assertion into its next state or enable;
+``make reset-paths`` searches the netlists for such paths.
 
 =============== ================================================================================
 reset           effect
@@ -552,8 +552,11 @@ no chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and
 both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so
 that the resets are controlled from their pins during test. Registers reset
 synchronously because no ASAP7 scan flop has an asynchronous reset, which lets
-each register map to a scan flop. The flops of the two reset synchronizers are
-the exception and stay off the chains. Chain lengths come from the scan run.
+each register map to a scan flop. The flops of the two reset synchronizers and
+the first stage of ``isq_reset_edge`` are the exception and stay off the chains.
+``ring_running`` is a scan flop on chain 7, so in test mode the ring node's
+owned registers, source and request take the reset through it, one edge after
+the pin, or from the chain. Chain lengths come from the scan run.
 
 Clock gates are ASAP7 integrated clock gate cells behind ``isq_clock_gate``,
 with ``scan_en`` on their test enable, so all gates pass the clock in

@@ -79,24 +79,28 @@ module isq #(
   logic released;
   logic ring_reset_n;
   logic ring_released;
-  logic ring_reset_next_n;
+  logic ring_running;
 
   isq_reset_sync u_core_reset (
-    .clk          (clk),
-    .arst_n       (rst_n),
-    .test_mode    (test_mode),
-    .reset_n      (reset_n),
-    .released     (released),
-    .reset_next_n ()
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .reset_n   (reset_n),
+    .released  (released)
   );
 
   isq_reset_sync u_ring_reset (
-    .clk          (ring_clk),
-    .arst_n       (ring_rst_n),
-    .test_mode    (test_mode),
-    .reset_n      (ring_reset_n),
-    .released     (ring_released),
-    .reset_next_n (ring_reset_next_n)
+    .clk       (ring_clk),
+    .arst_n    (ring_rst_n),
+    .test_mode (test_mode),
+    .reset_n   (ring_reset_n),
+    .released  (ring_released)
+  );
+
+  isq_reset_edge u_ring_edge (
+    .clk     (ring_clk),
+    .arst_n  (ring_rst_n),
+    .running (ring_running)
   );
 
   // register ring
@@ -106,24 +110,24 @@ module isq #(
   isq_ring #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_ring (
-    .ring_clk          (ring_clk),
-    .ring_reset_n      (ring_reset_n),
-    .ring_released     (ring_released),
-    .ring_reset_next_n (ring_reset_next_n),
-    .clk               (clk),
-    .core_reset_n      (reset_n),
-    .ring_in_valid     (ring_in_valid),
-    .ring_in_write     (ring_in_write),
-    .ring_in_addr      (ring_in_addr),
-    .ring_in_data      (ring_in_data),
-    .ring_in_ready     (ring_in_ready),
-    .ring_out_valid    (ring_out_valid),
-    .ring_out_write    (ring_out_write),
-    .ring_out_addr     (ring_out_addr),
-    .ring_out_data     (ring_out_data),
-    .ring_out_ready    (ring_out_ready),
-    .core_queue_limit  (queue_limit),
-    .core_spec_wakeup  (spec_wakeup)
+    .ring_clk         (ring_clk),
+    .ring_reset_n     (ring_reset_n),
+    .ring_released    (ring_released),
+    .ring_running     (ring_running),
+    .clk              (clk),
+    .core_reset_n     (reset_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_write    (ring_in_write),
+    .ring_in_addr     (ring_in_addr),
+    .ring_in_data     (ring_in_data),
+    .ring_in_ready    (ring_in_ready),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_write   (ring_out_write),
+    .ring_out_addr    (ring_out_addr),
+    .ring_out_data    (ring_out_data),
+    .ring_out_ready   (ring_out_ready),
+    .core_queue_limit (queue_limit),
+    .core_spec_wakeup (spec_wakeup)
   );
 
   // ports that complete a transfer

@@ -3,8 +3,7 @@ module isq_reset_sync (
   input  logic arst_n,
   input  logic test_mode,
   output logic reset_n,
-  output logic released,
-  output logic reset_next_n
+  output logic released
 );
 
   logic first;
@@ -37,17 +36,6 @@ module isq_reset_sync (
     .B1 (test_mode_n),
     .B2 (second),
     .Y  (reset_n)
-  );
-
-  // reset_n as it stands after the next edge of clk, from the first flop. A register that loads it
-  // holds reset_n, but falls at the first edge after the assertion instead of at the assertion, so
-  // logic behind it sees the reset only at edges of clk.
-  AO22x2_ASAP7_75t_R u_bypass_next (
-    .A1 (test_mode),
-    .A2 (arst_n),
-    .B1 (test_mode_n),
-    .B2 (first),
-    .Y  (reset_next_n)
   );
 
 endmodule

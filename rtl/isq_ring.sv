@@ -4,7 +4,7 @@ module isq_ring #(
   input  logic        ring_clk,
   input  logic        ring_reset_n,
   input  logic        ring_released,
-  input  logic        ring_reset_next_n,
+  input  logic        ring_running,
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        ring_in_valid,
@@ -49,19 +49,12 @@ module isq_ring #(
   assign limit_address = ring_in_addr[7:2] == 6'b010000;
   assign spec_address = ring_in_addr == 8'h44;
   assign limit_legal = ring_in_data != 16'd0 && ring_in_data <= 16'(QUEUE_DEPTH);
-  // The owned registers feed the source word of the transfer to the core, so they change only at edges
-  // of ring_clk, and all bits of a word together. running holds the synchronized ring reset but falls
-  // at the first edge after the assertion instead of at the assertion, so the asynchronous assertion
-  // of ring_rst_n reaches no next state or enable of these registers, of the source and of the
-  // request. A write is judged with running where the port's ready has ring_released; the two differ
-  // only at the first edge after an assertion, and the reset clears the register at the next.
-  logic running;
-
-  always_ff @(posedge ring_clk) begin
-    running <= ring_reset_next_n;
-  end
-
-  assign register_write = ring_in_valid && running && !skid_valid && ring_in_write &&
+  // The owned registers feed the word of the transfer to the core, so they take the ring reset from
+  // ring_running, which changes only at edges of ring_clk, and change whole at an edge. A write is
+  // judged with it where ring_in_ready has ring_released; the two differ only at the first edge
+  // after an assertion, where a write that the sender sees refused may still be taken, and the
+  // reset clears it at the next edge.
+  assign register_write = ring_in_valid && ring_running && !skid_valid && ring_in_write &&
                           ((limit_address && limit_legal) || spec_address);
 
   // ring registers
@@ -69,7 +62,7 @@ module isq_ring #(
   logic            spec_wakeup;
 
   always_ff @(posedge ring_clk) begin
-    if (!running) begin
+    if (!ring_running) begin
       queue_limit <= {4{DEFAULT_LIMIT}};
       spec_wakeup <= 1'b1;
     end else if (register_write) begin
@@ -167,8 +160,8 @@ module isq_ring #(
     .q       (fresh_copy_ring)
   );
 
-  // the transfer starts from registers alone, as the owned registers change
-  assign start = running && request == acknowledge_ring && (pending || fresh_copy_ring);
+  // the source and the request, which the ring reset does not clear, take it from ring_running too
+  assign start = ring_running && request == acknowledge_ring && (pending || fresh_copy_ring);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n)
@@ -180,7 +173,7 @@ module isq_ring #(
   // a ring reset keeps a request under way, and clears it only while the core is in reset too,
   // which gives the handshake a known state at power-up
   always_ff @(posedge ring_clk) begin
-    if (!running)
+    if (!ring_running)
       request <= request && core_running_ring;
     else if (start)
       request <= !request;

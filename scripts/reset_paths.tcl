@@ -6,15 +6,15 @@
 # assertion inside its setup window would let it take either value, and a word of such registers a mix
 # of old and new bits.
 #
-# For each reset the script holds the flops of its synchronizer in their reset state by case analysis
-# and reads the value that each register's data pin then takes. A register whose data pin is constant is
-# cleared at the next edge and is held at that value in turn; a register whose data pin is not constant
-# by the second edge, the fewest that a reset lasts through its synchronizer, is left uncleared by that
-# reset. Its storage pins are its
-# data pin and the enable of each clock gate that clocks it; every input of a memory macro but its clock
-# is storage of the same kind. The case is then taken off, and the timer searches paths from the reset
-# port to those pins, through the clear arcs of the synchronizer's flops, with test_mode and scan_en
-# held at 0 as in the functional mode.
+# For each reset the script holds the flops that the port clears through their reset pins (those of its
+# synchronizer among them) in their reset state by case analysis, and reads the value that each
+# register's data pin then takes. A register whose data pin is constant is cleared at the next edge
+# and is held at that value in turn; a register whose data pin is not constant by the second edge, the
+# fewest that a reset lasts through its synchronizer, is left uncleared by that reset. Its storage pins
+# are its data pin and the enable of each clock gate that clocks it; every input of a memory macro but
+# its clock is storage of the same kind. The case is then taken off, and the timer searches paths from
+# the reset port to those pins, through the clear arcs of the flops, with test_mode and scan_en held at
+# 0 as in the functional mode.
 #
 # Environment: RESET_PATHS_NETLIST (netlist), RESET_PATHS_LIBERTY (Liberty files), RESET_PATHS_RESETS
 # (pairs of reset port and the instance of its synchronizer), RESET_PATHS_REPORT (report written).
@@ -114,13 +114,13 @@ foreach {port sync} $::env(RESET_PATHS_RESETS) {
   if { [llength [get_ports -quiet $port]] != 1 } {
     error "reset paths: no port $port"
   }
-  # the synchronizer's flops, held in their reset state: Q at 0, or QN at 1
+  # the flops that the port clears through their reset pins, held in their reset state: Q at 0, or QN at
+  # 1; the synchronizer's must be among them
   set held {}
+  set in_sync 0
   foreach cell $flops {
-    if { [string first "$sync/" [get_full_name $cell]] != 0 } { continue }
-    if { ![cleared_at_once $cell $port] } {
-      error "reset paths: [get_full_name $cell] in $sync has no asynchronous reset from $port"
-    }
+    if { ![cleared_at_once $cell $port] } { continue }
+    if { [string first "$sync/" [get_full_name $cell]] == 0 } { incr in_sync }
     set q [get_pins -quiet [get_full_name $cell]/Q]
     set qn [get_pins -quiet [get_full_name $cell]/QN]
     if { [llength $q] == 1 } {
@@ -131,8 +131,8 @@ foreach {port sync} $::env(RESET_PATHS_RESETS) {
       error "reset paths: [get_full_name $cell] has no output Q or QN"
     }
   }
-  if { [llength $held] == 0 } {
-    error "reset paths: no register in the synchronizer $sync"
+  if { $in_sync == 0 } {
+    error "reset paths: no register of the synchronizer $sync has an asynchronous reset from $port"
   }
 
   # the registers that the reset leaves uncleared: a register whose data pin is constant is cleared at
