@@ -26,7 +26,12 @@ estimate_parasitics -placement
 # The clock gates whose enables come from the flush and load ports close the latest paths of the block:
 # their clock arrives at the top of a gated subtree, well before the registers, and the enable has come
 # through the flush compare or the wakeup. The SLVT gate takes about 23 ps less setup than the RVT one.
+# Their enable paths also hold up to three cells that the late kit update bans, whose replacements
+# cost up to 23 ps there, so 25 ps more clock uncertainty at these gates keeps that much more setup
+# on them through the flow and the ECO. Sign-off and the leakage recovery time them with the SDC's
+# own uncertainty.
 set fast_gates 0
+set late_gates {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_R"] {
   set late 0
   foreach start [get_fanin -to [get_pins [get_full_name $gate]/ENA] -flat -startpoints_only] {
@@ -39,10 +44,14 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_R"] {
     set inst [[ord::get_db_block] findInst [get_full_name $gate]]
     set master [regsub {_R$} [[$inst getMaster] getName] {_SL}]
     $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend late_gates $gate
     incr fast_gates
   }
 }
 puts "clock gates with enables from fl_ or ld_, now SLVT: $fast_gates"
+if { $fast_gates > 0 } {
+  set_clock_uncertainty -setup 60 [get_pins -of_objects $late_gates -filter "name == CLK"]
+}
 
 source $::env(FLOW_DIR)/port_buffers.tcl
 hold_port_buffers 1
