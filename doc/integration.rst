@@ -11,6 +11,21 @@ recovery stage. The LEF, the six Liberty models and the pin order are small
 text views and are committed in ``views/``; sign-off holds them equal to the
 views built in its own run.
 
+Changes in release 1.2
+----------------------
+
+Two faults at the assertion of a reset were mended in the RTL, and the block
+was laid out again from it, through the same flow, the kit-update ECO and the
+leakage recovery. At the ports, ``disp_ready``, ``crd_count`` and
+``iss_valid`` are now 0 from the assertion of ``rst_n`` rather than from the
+next edge of ``clk``, so a group presented in the cycle of the assertion is
+not accepted. The ring node's transfers to the core take the ring reset from
+a second synchronizer whose output changes only at edges of ``ring_clk``, so a
+ring reset never hands the core a mix of old and new register bits. Outline,
+pins, pin order and the LEF abstract are unchanged; the layout inside, the
+netlist, the parasitics and the six Liberty models are new, and so are the
+model check's figures (below).
+
 Changes in the timing models since release 1.1
 ----------------------------------------------
 
@@ -30,16 +45,15 @@ requirement at the SDC's driving cell and load, where the models were up to
 Changes since release 1.0.1
 ---------------------------
 
-Release 1.0.1 handed off the kit-update ECO's database. Release 1.1 hands off
-the database of the leakage recovery, which differs from it only in the Vt
-flavour of 11,303 standard cells: 3,317 from SLVT to LVT, 1,902 from SLVT to
-RVT and 6,084 from LVT to RVT, each to another flavour of the same cell and
-drive. No instance, pin, wire or via moved, and the clock-tree buffers and
-clock gates kept their cells. In the GDS only the Vt marker layers of those
-cells changed (97 for SLVT, 98 for LVT; RVT has none), as
-``scripts/gds_vt_diff.py`` finds in ``make leakage-own-checks``. The LEF
-abstract and the pin order are unchanged. The Liberty models changed, since
-the swapped cells are slower.
+Release 1.0.1 handed off the kit-update ECO's database. Since release 1.1 the
+block hands off the database of the leakage recovery, which differs from the
+ECO's only in the Vt flavour of standard cells, in release 1.2 10,378 of them:
+2,621 from SLVT to LVT, 1,232 from SLVT to RVT and 6,525 from LVT to RVT,
+each to another flavour of the same cell and drive. No instance, pin, wire or
+via moved, and the clock-tree buffers and clock gates kept their cells. In the
+GDS only the Vt marker layers of those cells changed (97 for SLVT, 98 for LVT;
+RVT has none), as ``scripts/gds_vt_diff.py`` finds in ``make
+leakage-own-checks``.
 
 Views
 -----
@@ -186,9 +200,14 @@ asynchronous resets ``rst_n`` and ``ring_rst_n`` are the only ports whose
 paths the SDC bounds without clock latency: their checks in the models come
 from a model written with ideal clocks, so that a top with the same
 ``set_max_delay 1250 -ignore_clock_latency`` from those ports times them as
-the block does. They have no hold check. One pessimistic arc remains: the
-setup check of ``rst_n`` is 16.0 ps tighter than the flat timing at SS and
-13.0 ps at TT in ``func``.
+the block does. They have no hold check. The setup check of ``rst_n`` is up
+to 12.0 ps tighter than the flat timing at SS in ``func``.
+
+``disp_ready``, ``crd_count`` and ``iss_valid`` fall as soon as ``rst_n`` is
+asserted, through the clear of the core reset synchronizer's second flop. The
+models hold no arc for that fall, and the timer follows it only with preset
+and clear arcs turned on; so timed at SS, the 25 ports fall 558 to 716 ps
+after the assertion at the block's pins (runs/timing_model.rst).
 
 Input loads. Each input's capacitance is its wire's and pins' together, up to
 22 fF on the long ``disp_imm`` wires. The low end of each pin's rise and fall
@@ -203,9 +222,13 @@ long ``disp_`` wires the model's setup requirement came out later than the
 flat one. Each input's setup tables are raised by that difference as measured
 at the SDC's own driving cell and load, so the model's setup requirement
 equals the flat one there. With a weaker driver and a heavier load
-(``BUFx2_ASAP7_75t_R``, 30 fF) it is still up to 3.3 ps later than flat at
-the ``disp_`` wires: a top whose drivers at ``disp_`` are weaker than the
-SDC's keeps 3.3 ps of setup margin at those inputs, or times them flat.
+(``BUFx2_ASAP7_75t_R``, 30 fF) it is still up to 4.3 ps later than flat at
+the ``disp_`` wires and 6.0 ps at ``ring_in_data[1]`` at FF: a top whose
+drivers there are weaker than the SDC's keeps that setup margin at those
+inputs, or times them flat. With that driver the hold requirement of
+``ld_tag[5]`` at SS is 23.2 ps earlier in the model than flat, a figure whose
+cause was not traced: a top with drivers weaker than ``BUFx4_ASAP7_75t_R`` at
+``ld_tag`` keeps 23.2 ps of hold margin there, or times hold there flat.
 
 Check against the flat timing. ``make model-check`` times each mode at each
 corner twice, flat (hand-off netlist, SPEF, standalone SDC) and through the
@@ -217,43 +240,39 @@ at most 12.5 ps (``func``) or 100 ps (``shift``) pessimistic.
 ===== ======== ====================================== ====================================== ======
 mode  boundary worst optimism (ps)                    worst pessimism (ps)                   beyond
 ===== ======== ====================================== ====================================== ======
-func  SDC      0.8, setup slack ``ring_out_valid``,   16.0, setup requirement ``rst_n``, SS  4
-               TT
-func  weak     3.1, setup requirement                 23.3, setup requirement                81
-               ``disp_opcode[1]``, SS                 ``disp_valid[2]``, SS
-shift SDC      0.9, setup requirement                 15.0, setup requirement ``rst_n``, SS  0
-               ``disp_imm[35]``, FF                   (within 100)
-shift weak     3.3, setup requirement                 24.0, setup requirement                78
-               ``disp_imm[178]``, FF                  ``disp_valid[2]``, SS (within 100)
+func  SDC      0.7, setup slack ``ring_out_valid``,   12.0, setup slack ``rst_n``, SS        0
+               SS
+func  weak     23.2, hold requirement ``ld_tag[5]``,  15.9, hold slack ``disp_imm[153]``,    141
+               SS                                     SS
+shift SDC      1.0, setup slack ``disp_imm[182]``, SS 16.0, setup slack ``rst_n``, SS        0
+                                                      (within 100)
+shift weak     23.2, hold requirement ``ld_tag[5]``,  15.9, hold slack ``disp_imm[153]``,    372
+               SS                                     SS (within 100)
 ===== ======== ====================================== ====================================== ======
 
-Of 63,840 figures, 163 are beyond a bound; they are listed in the
-project's pending rows with their causes, and ``make model-check`` lets
-exactly those pass, each up to its listed size. At the SDC's boundary only
-the setup check of ``rst_n`` in ``func`` is beyond (pessimistic). At the weak
-boundary: setup requirements at long input wires up to 3.3 ps optimistic,
-clock-to-output into 30 fF and the ring outputs' setup slack up to 2.7 ps
-optimistic, since the model's output tables hold no load between 11.52 and
-46.08 fF, hold slack at ``disp_imm`` up to 14.5 ps pessimistic, and the setup
-requirement of ``disp_valid[2]`` 23.3 ps pessimistic. The figures come from
-``make model-check`` on the build of commit be11654; the model check of the
-release run of 1.1.1, a clean checkout of commit ac00f5c, gave the same
-twelve summary rows.
+Of 63,840 figures, 513 are beyond a bound, all at the weak boundary; they are
+listed in the project's pending rows with their causes, and ``make
+model-check`` lets exactly those pass, each up to its listed size. 381 are
+setup slacks at outputs at SS, 2.0 to 2.43 ps optimistic, and 30
+clock-to-outputs into 30 fF up to 2.1 ps optimistic, since the model's output
+tables hold no load between 11.52 and 46.08 fF; the others are the input
+figures above and hold slacks at ``disp_imm`` up to 15.9 ps pessimistic. The
+figures come from ``make model-check`` on the build of commit 561f56b
+(runs/timing_model.rst).
 
 Hold. At the SDC's boundary the models' hold requirement at the 528 ``disp_``
-inputs is within 0.01 ps of optimism of the flat timing at every corner, and
-within 0.7 ps at the weak boundary; the block's worst hold at FF,
-``disp_imm[18]``, is +6.47 ps flat in this check and +5.72 ps through the
-model (sign-off's own timing gives +6.8 ps). So a top whose drivers at
+inputs is nowhere optimistic against the flat timing, and within 1.0 ps at the
+weak boundary; the worst hold at ``disp_`` at FF in ``func``,
+``disp_imm[155]``, is +4.79 ps flat in this check and +3.11 ps through the
+model. So a top whose drivers at
 ``disp_`` are ``BUFx4_ASAP7_75t_R`` or weaker may time hold at the block's
 inputs from the model. A stronger driver shields more of the input wires than
 the early capacitance assumes: with ``BUFx16f_ASAP7_75t_R`` and 10 fF, one run
-of the check gave hold slacks at ``disp_`` up to 2.4 ps optimistic at SS, 1.4
-ps at TT and 0.8 ps at FF (hold requirements within 0.8 ps; setup figures
-within 1.1 ps; runs/timing_model.rst). A top with drivers stronger than
-``BUFx4_ASAP7_75t_R`` at ``disp_`` keeps 2.4 ps of hold margin at those inputs
-(0.8 ps at FF), or times hold there flat, with ``isq.v`` and ``isq.spef`` in
-place of the model.
+of the check gave hold slacks at ``disp_`` up to 2.41 ps optimistic at SS,
+1.41 ps at TT and within 1.1 ps at FF (runs/timing_model.rst). A top with
+drivers stronger than ``BUFx4_ASAP7_75t_R`` at ``disp_`` keeps 2.5 ps of hold
+margin at those inputs, or times hold there flat, with ``isq.v`` and
+``isq.spef`` in place of the model.
 
 Power
 -----

@@ -649,7 +649,12 @@ The frozen design keeps at least 60 ps of setup slack at the slow corner on the
 loop and on the ``ld_`` and ``fl_`` paths, which the kit-update ECO may spend.
 Replacing a banned x1 AOI or OAI cell by the xp5 drive costs about 38 ps at
 8 fF, and the raised wire capacitance about 13 ps on the loop. A reserve of
-40 ps would not cover both (design review, finding R10).
+40 ps would not cover both (design review, finding R10). The layout repairs
+setup to 70 ps, and to 95 ps at the enables of the 68 clock gates behind
+``ld_`` and ``fl_``, which are SLVT: their clock arrives at the top of a gated
+subtree, and up to three banned cells lie on one of their enable paths (up to
+23 ps of replacements, runs/reset.rst). The ECO keeps 60 ps, the floor of the
+leakage recovery.
 
 Other paths
 ~~~~~~~~~~~
@@ -749,8 +754,8 @@ function, chosen by the slack of its path. The 48% starting utilization leaves
 room for the larger replacements, and the 60 ps reserve covers their delay
 together with the added wire capacitance.
 
-The frozen RTL and scripts stay as they are and still rebuild the frozen
-database. The ECO is a script on that database (``eco/``), with a separate
+The RTL and scripts of the frozen design rebuild the frozen database. The ECO
+is a script on that database (``eco/``), with a separate
 sign-off configuration that has the same limits, and its hand-off views are
 built from its result. The design instantiates ``ICGx2`` in every clock-gate
 wrapper, and the smallest clock gate of the kit is ``ICGx1``, so no clock gate

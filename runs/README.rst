@@ -52,6 +52,17 @@ rel111-isq  ac00f5c sign-off     +75.1     0         +6.0     0          0     4
 rel111-eco  ac00f5c sign-off     +67.5     0         +7.6     0          0     8,882.0 um2      ``signoff.rst``
 rel111-leak ac00f5c sign-off     +61.4     0         +6.8     0          0     59.8% leakage    ``signoff.rst``
 rel111-mod  ac00f5c model check  n/a       n/a       n/a      n/a        n/a   163 beyond       ``signoff.rst``
+reset-old   7a8509c bench        n/a       n/a       n/a      n/a        n/a   13 of 16 items   ``reset.rst``
+reset-rtl   2a09c48 bench, paths n/a       n/a       n/a      n/a        n/a   16 of 16, 0 path ``reset.rst``
+flow-1      (work)  route, ECO   +48.2     n/a       not run  n/a        n/a   ECO +37.9        ``reset.rst``
+flow-2      (work)  route, ECO   +64.0     n/a       not run  n/a        n/a   ECO +56.3        ``reset.rst``
+flow-3      (work)  route, ECO   +69.5     n/a       not run  n/a        n/a   ECO +47.7        ``reset.rst``
+flow-4      (work)  route, ECO   +71.6     n/a       not run  n/a        n/a   ECO +62.7        ``reset.rst``
+flow-5      (work)  route, ECO   +81.2     n/a       not run  n/a        n/a   ECO +67.5        ``reset.rst``
+flow-6      (work)  route, ECO   +78.4     n/a       not run  n/a        n/a   ECO +48.9        ``reset.rst``
+flow-7      71ca0ff route, ECO   +61.7     n/a       not run  n/a        n/a   ECO +48.2        ``reset.rst``
+model-12    561f56b model check  n/a       n/a       n/a      n/a        n/a   513 beyond       ``timing_model.rst``
+model-12s   561f56b model check  n/a       n/a       n/a      n/a        n/a   24 beyond, x16f  ``timing_model.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 model-11 and model-111 are ``make model-check`` on the build of 243d58a,
@@ -102,3 +113,14 @@ every delay recomputed, and the first three swaps that passed the local check
 and still broke the floor each drive a side input of a cell on the worst
 path. rel11-isq, rel11-eco and rel11-leak are the three levels of one ``make
 signoff`` with the release bars in a clean checkout, release 1.1.
+
+reset-old is ``make bench`` on the RTL of 7a8509c with the testbench that
+checks the ports right after each assertion of ``rst_n``, and reset-rtl the
+same on the mended RTL with ``make reset-paths`` on its synthesized netlist.
+flow-1 to flow-7 are ``make pnr-final`` and ``make eco`` on the mended
+netlists while the flow was mended: the WNS is the flow's final report, the
+area column the ECO's final figure, both timed with the flow's SDC (flow-7's
+with 25 ps more uncertainty at 68 clock gates); ``reset.rst`` gives the
+leakage recovery's start of each, timed as sign-off times it. model-12 and
+model-12s are ``make model-check`` on the build of 561f56b, at the two
+boundaries of the check and at ``BUFx16f`` with 10 fF.

@@ -15,6 +15,60 @@ no figure more than 2 ps optimistic, none more than 10 ps or 1% of the mode's
 period pessimistic, the larger, which is 12.5 ps in ``func`` (1.25 ns) and
 100 ps in ``shift`` (10 ns).
 
+Models of the mended design
+---------------------------
+
+The design of release 1.2 (the reset mends, runs/reset.rst) was laid out
+anew, so its models and their check are new too. ``make model-check`` on
+the build of commit 561f56b gave 513 figures beyond a bound (163 for the
+1.1.1 models), all at the weak boundary:
+
+===== ====== ======== ================================ ============================= ======
+mode  corner boundary worst optimism                   worst pessimism               beyond
+===== ====== ======== ================================ ============================= ======
+func  FF     SDC      0.6 setup slack ring_out_addr[7] 7.4 setup slack disp_imm[153] 0
+func  FF     weak     6.0 setup req. ring_in_data[1]   13.5 hold slack disp_imm[153] 29
+func  SS     SDC      0.7 setup slack ring_out_valid   12.0 setup slack rst_n        0
+func  SS     weak     23.2 hold req. ld_tag[5]         15.9 hold slack disp_imm[153] 91
+func  TT     SDC      0.7 setup slack ring_out_addr[3] 10.0 setup slack rst_n        0
+func  TT     weak     2.9 setup req. disp_imm[148]     15.3 hold slack disp_imm[153] 21
+shift FF     SDC      0.9 setup req. disp_imm[4]       8.0 setup slack disp_imm[153] 0
+shift FF     weak     6.0 setup req. ring_in_data[1]   13.5 hold slack disp_imm[153] 33
+shift SS     SDC      1.0 setup slack disp_imm[182]    16.0 setup slack rst_n        0
+shift SS     weak     23.2 hold req. ld_tag[5]         15.9 hold slack disp_imm[153] 336
+shift TT     SDC      0.9 setup req. disp_imm[143]     11.0 setup slack rst_n        0
+shift TT     weak     3.5 setup req. disp_imm[148]     15.3 hold slack disp_imm[153] 3
+===== ====== ======== ================================ ============================= ======
+
+At the SDC's own boundary every figure is within its bound, ``rst_n``'s setup
+check included (12.0 ps pessimistic in ``func`` at SS). Of the 513, 381 are
+setup slacks at outputs at SS, optimistic by 2.0 to 2.43 ps (``disp_ready``,
+``crd_count``, the ``iss_`` outputs, ``ring_out_write``, ``scan_out``), 30
+clock-to-outputs at SS up to 2.1 ps optimistic and 2 late insertions of
+``clk`` (2.18 ps), all from the output tables' missing load points; 72 input
+setup requirements up to 4.3 ps optimistic at ``disp_imm`` and ``disp_opcode``
+and 6.0 ps at ``ring_in_data[1]`` at FF; 26 hold slacks at ``disp_imm`` up to
+15.9 ps pessimistic in ``func``; and the hold requirement of ``ld_tag[5]`` at
+SS, 23.2 ps optimistic in both modes. The last is a class of its own, whose
+cause was not traced; no hold requirement was beyond a bound on the earlier
+layouts. ``flow/handoff/model_check_listed.csv`` and the ``timing_model``
+rows of signoff/pending name these ports and sizes, and the check ends::
+
+    model check: 12 runs, 513 figures beyond a bound, 513 of them listed in signoff/pending, 0 not listed: PASS
+
+An earlier layout of the mended RTL (commit 2fe2c37, whose ring mend was
+dropped) gave 107 figures beyond a bound of the same classes but the last, so
+the count follows the layout more than the model writing.
+
+The models have no arc for the fall of ``disp_ready``, ``crd_count`` and
+``iss_valid`` on the assertion of ``rst_n``, which runs through the clear arc
+of the reset synchronizer's flop. The timer follows such arcs only when told
+to (``sta_preset_clear_arcs_enabled``), and neither the flow nor the model
+writer does. Timed so on the recovered layout of commit 561f56b at SS with the
+``func`` SDC, the 25 ports fall 558 to 716 ps after the assertion, within the
+bound of ``set_max_delay 1250`` from ``rst_n`` less each port's output delay,
+with at least 33.8 ps (``crd_count[19]``) to spare.
+
 Before and after
 ----------------
 
@@ -25,31 +79,31 @@ commit 243d58a; release 1.1 had no model of ``shift``, so its ``shift`` rows
 time the ``func`` model with the ``shift`` SDC, as integration would have had
 to. The 1.1.1 models are those of commit be11654, measured on its build.
 
-===== ====== ======= ==================================== ==================================== ========
-mode  corner models  worst optimism                       worst pessimism                      beyond
-===== ====== ======= ==================================== ==================================== ========
-func  SS     1.1     280.1 setup requirement rst_n, weak  22.5 setup requirement disp_valid[2], 151
+===== ====== ======= ==================================== ====================================== ========
+mode  corner models  worst optimism                       worst pessimism                        beyond
+===== ====== ======= ==================================== ====================================== ========
+func  SS     1.1     280.1 setup requirement rst_n, weak  22.5 setup requirement disp_valid[2],   151
                                                           weak
-func  SS     1.1.1   3.1 setup requirement                23.3 setup requirement disp_valid[2], 43
+func  SS     1.1.1   3.1 setup requirement                23.3 setup requirement disp_valid[2],   43
                      disp_opcode[1], weak                 weak
-func  TT     1.1     193.0 setup requirement rst_n, weak  6.1 setup slack disp_imm[30], SDC    176
-func  TT     1.1.1   2.7 setup requirement disp_imm[30],  13.9 hold slack disp_imm[158], weak  13
+func  TT     1.1     193.0 setup requirement rst_n, weak  6.1 setup slack disp_imm[30], SDC      176
+func  TT     1.1.1   2.7 setup requirement disp_imm[30],  13.9 hold slack disp_imm[158], weak    13
                      weak
-func  FF     1.1     144.0 setup requirement rst_n, weak  4.4 setup slack disp_imm[144], SDC   162
-func  FF     1.1.1   2.8 setup requirement disp_imm[30],  12.4 hold slack disp_imm[144], weak  29
+func  FF     1.1     144.0 setup requirement rst_n, weak  4.4 setup slack disp_imm[144], SDC     162
+func  FF     1.1.1   2.8 setup requirement disp_imm[30],  12.4 hold slack disp_imm[144], weak    29
                      weak
-shift SS     1.1     833.0 setup requirement rst_n, weak  23.0 setup requirement disp_valid[2], 139
+shift SS     1.1     833.0 setup requirement rst_n, weak  23.0 setup requirement disp_valid[2],   139
                                                           weak
-shift SS     1.1.1   3.0 setup requirement                24.0 setup requirement disp_valid[2], 29
+shift SS     1.1.1   3.0 setup requirement                24.0 setup requirement disp_valid[2],   29
                      disp_flag_write[8], weak             weak
-shift TT     1.1     562.0 setup requirement rst_n, weak  6.0 setup slack disp_imm[143], SDC   174
-shift TT     1.1.1   3.3 setup requirement disp_imm[35],  13.9 hold slack disp_imm[158], weak  12
+shift TT     1.1     562.0 setup requirement rst_n, weak  6.0 setup slack disp_imm[143], SDC     174
+shift TT     1.1.1   3.3 setup requirement disp_imm[35],  13.9 hold slack disp_imm[158], weak    12
                      weak
-shift FF     1.1     414.0 setup requirement rst_n, weak  5.8 hold requirement fl_rob_id[6],   178
+shift FF     1.1     414.0 setup requirement rst_n, weak  5.8 hold requirement fl_rob_id[6],     178
                                                           weak
-shift FF     1.1.1   3.3 setup requirement                12.4 hold slack disp_imm[144], weak  37
+shift FF     1.1.1   3.3 setup requirement                12.4 hold slack disp_imm[144], weak    37
                      disp_imm[178], weak
-===== ====== ======= ==================================== ==================================== ========
+===== ====== ======= ==================================== ====================================== ========
 
 "beyond" counts the figures of both boundaries outside a bound, of 10,640
 a mode and corner: 980 for the 1.1 models and 163 for the 1.1.1 models (466
@@ -192,13 +246,30 @@ A stronger driver
 -----------------
 
 One run of the check at a third boundary, ``BUFx16f_ASAP7_75t_R`` with 10 fF,
-on the build of commit be11654::
+on the build of commit be11654, on that of commit 2fe2c37 and on that of
+commit 561f56b (the models of release 1.2)::
 
   make model-check MODEL_CHECK_BOUNDARIES=strong \
     model_check_driver_strong=BUFx16f_ASAP7_75t_R model_check_load_strong=10 \
     MODEL_CHECK_DIR=build/model_check_strong
 
-It ended in FAIL: 54 figures beyond a bound, 4 of them the listed ones of
+On the build of 561f56b it ended in FAIL with 24 figures beyond a bound: 22
+hold slacks at ``disp_imm`` and ``disp_opcode`` at SS, 11 in each mode,
+optimistic by up to 2.41 ps (``disp_imm[47]``), and ``rst_n``'s setup check
+in ``func`` at SS, 13.0 ps pessimistic (bound 12.5 ps; 12.0 ps at the SDC's
+boundary). Hold slack is optimistic by up to 1.41 ps at TT and every FF figure
+is within 1.1 ps. The integration note asks such a top for 2.5 ps of hold
+margin at ``disp_``.
+
+On the build of 2fe2c37 it ended in FAIL with 12 figures beyond a bound: the
+two of ``rst_n``'s setup check in ``func`` at SS (16.0 ps pessimistic, one
+more than the listed 15.0 of the regular check, which does not run this
+boundary) and ten hold slacks at ``disp_imm`` and ``disp_opcode`` at SS, five
+in each mode, optimistic by up to 2.35 ps (``disp_imm[42]``). Hold slack is
+optimistic by up to 1.35 ps at TT, and every FF figure is within 1.1 ps. The
+integration note's margin at ``disp_`` covered it.
+
+On the build of be11654 it ended in FAIL: 54 figures beyond a bound, 4 of them the listed ones of
 ``rst_n``. The other 50 are hold slacks at ``disp_imm`` (44) and
 ``disp_opcode`` (6) at SS, optimistic by up to 2.37 ps (``disp_imm[161]``);
 hold slack is optimistic by up to 1.42 ps at TT and 0.84 ps at FF, within the
