@@ -226,9 +226,10 @@ equals the flat one there. With a weaker driver and a heavier load
 the ``disp_`` wires and 6.0 ps at ``ring_in_data[1]`` at FF: a top whose
 drivers there are weaker than the SDC's keeps that setup margin at those
 inputs, or times them flat. With that driver the hold requirement of
-``ld_tag[5]`` at SS is 23.2 ps earlier in the model than flat, a figure whose
-cause was not traced: a top with drivers weaker than ``BUFx4_ASAP7_75t_R`` at
-``ld_tag`` keeps 23.2 ps of hold margin there, or times hold there flat.
+``ld_tag[5]`` at SS is 23.2 ps earlier in the model than flat while its hold
+slack agrees within 1.4 ps: the weak driver reaches the port 21.8 ps later
+into the routed net than into the model's lumped load, and the model counts
+that delay inside its check instead.
 
 Check against the flat timing. ``make model-check`` times each mode at each
 corner twice, flat (hand-off netlist, SPEF, standalone SDC) and through the

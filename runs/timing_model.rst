@@ -49,9 +49,12 @@ clock-to-outputs at SS up to 2.1 ps optimistic and 2 late insertions of
 setup requirements up to 4.3 ps optimistic at ``disp_imm`` and ``disp_opcode``
 and 6.0 ps at ``ring_in_data[1]`` at FF; 26 hold slacks at ``disp_imm`` up to
 15.9 ps pessimistic in ``func``; and the hold requirement of ``ld_tag[5]`` at
-SS, 23.2 ps optimistic in both modes. The last is a class of its own, whose
-cause was not traced; no hold requirement was beyond a bound on the earlier
-layouts. ``flow/handoff/model_check_listed.csv`` and the ``timing_model``
+SS, 23.2 ps optimistic in both modes. The last is a class of its own: its
+hold slack agrees within 1.4 ps (flat 193.2 ps, model 194.6 ps in ``func``),
+and the requirement, the port's arrival less the slack, differs because the
+weak driver reaches the port 21.8 ps later into the routed net than into the
+model's lumped early load, a delay that the model counts inside its hold
+check. No hold requirement was beyond a bound on the earlier layouts. ``flow/handoff/model_check_listed.csv`` and the ``timing_model``
 rows of signoff/pending name these ports and sizes, and the check ends::
 
     model check: 12 runs, 513 figures beyond a bound, 513 of them listed in signoff/pending, 0 not listed: PASS
