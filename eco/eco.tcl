@@ -44,6 +44,28 @@ source $kit_dir/dont_use.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_remap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_remap {*}$::env(ECO_HOLD_OPTIONS)
+
+# The frozen placement holds every cell but the replaced and the added ones where it stood, so a cell
+# that the repair widened, and moved aside to fit, takes its own master and place back
+set narrowed 0
+foreach name [changed_instances $start] {
+  if { ![dict exists $start $name] } {
+    continue
+  }
+  lassign [dict get $start $name] master location orient
+  if { $master in $banned } {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  set was [[ord::get_db] findMaster $master]
+  if { [[$inst getMaster] getWidth] > [$was getWidth] } {
+    $inst swapMaster $was
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr narrowed
+  }
+}
+puts "eco: $narrowed cells that the repair widened keep their own master"
 report_stage repaired
 
 # only new and changed cells are legalized; the rest stay where they are
