@@ -27,7 +27,19 @@ read_spef $::env(LEAKAGE_START_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LEAKAGE_FUNC_SDC)
 set_propagated_clock [all_clocks]
-puts "leakage: start, worst setup [format %.1f [worst_setup]] ps"
+set start_setup [worst_setup]
+puts "leakage: start, worst setup [format %.1f $start_setup] ps"
+
+# The guard keeps swaps clear of the floor. A start between the floor and the guard leaves less than
+# the guard, and paths there hold no swap to take back, so the floor alone is the bound; a start under
+# the floor stops here.
+if { $start_setup < $::env(LEAKAGE_SETUP_FLOOR) } {
+  error "leakage: the start's worst setup, [format %.1f $start_setup] ps, is under the floor of $::env(LEAKAGE_SETUP_FLOOR) ps"
+}
+if { $start_setup < $floor } {
+  set floor $::env(LEAKAGE_SETUP_FLOOR)
+  puts "leakage: the start is within the guard, so swaps keep the floor of $floor ps alone"
+}
 
 # candidates
 # clock-tree buffers and gates keep their cells, and so do fill, decap and taps, which have no timing view.
