@@ -15,8 +15,8 @@ Changes in release 1.2
 ----------------------
 
 Two faults at the assertion of a reset were mended in the RTL, and the block
-was laid out again from it, through the same flow, the kit-update ECO and the
-leakage recovery. At the ports, ``disp_ready``, ``crd_count`` and
+was laid out again from it, through the flow, the kit-update ECO and the
+leakage recovery, each with mends of its own (runs/reset.rst). At the ports, ``disp_ready``, ``crd_count`` and
 ``iss_valid`` are now 0 from the assertion of ``rst_n`` rather than from the
 next edge of ``clk``, so a group presented in the cycle of the assertion is
 not accepted. The ring node's transfers to the core take the ring reset from
@@ -47,8 +47,8 @@ Changes since release 1.0.1
 
 Release 1.0.1 handed off the kit-update ECO's database. Since release 1.1 the
 block hands off the database of the leakage recovery, which differs from the
-ECO's only in the Vt flavour of standard cells, in release 1.2 10,378 of them:
-2,621 from SLVT to LVT, 1,232 from SLVT to RVT and 6,525 from LVT to RVT,
+ECO's only in the Vt flavour of standard cells, in release 1.2 10,321 of them:
+2,663 from SLVT to LVT, 1,220 from SLVT to RVT and 6,438 from LVT to RVT,
 each to another flavour of the same cell and drive. No instance, pin, wire or
 via moved, and the clock-tree buffers and clock gates kept their cells. In the
 GDS only the Vt marker layers of those cells changed (97 for SLVT, 98 for LVT;

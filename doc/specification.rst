@@ -766,8 +766,8 @@ Leakage recovery
 ----------------
 
 The block is placed 96 times on the product, so its standard-cell leakage
-counts 96 times over. After the kit update its cells are about 89% LVT and
-RVT and 10.8% SLVT, as the flow's repair chose them for the frozen design.
+counts 96 times over. After the kit update its cells are about 91% LVT and
+RVT and 9.0% SLVT, as the flow's repair chose them for the frozen design.
 In the kit's libraries an SLVT cell leaks about six times its LVT twin, which
 leaks about six times its RVT twin, and leakage at SS is about seven times that
 at TT. The SL, L and R flavours of a cell share footprint and pins, so a
@@ -796,8 +796,9 @@ SLVT share of instances            at most 25%
 Timing is taken as sign-off takes it: each mode at SS and at FF, one corner a
 session, on the kit update's raised-capacitance extraction, with 35 ps and
 8 ps of uncertainty, a 5% derate and the port budgets from the mean clock
-arrival. The 60 ps floor is the setup reserve of the frozen design, of which
-the kit update spent 8 ps. It stays in place for two reasons. Both SRAM views
+arrival. The 60 ps floor is the setup reserve of the frozen design, which
+keeps +90.2 ps at sign-off, of which the kit update spent 22.9 ps. It stays in
+place for two reasons. Both SRAM views
 are typical only, so every path through them is an estimate, and a later metal
 ECO needs room on the same paths.
 

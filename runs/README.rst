@@ -61,6 +61,7 @@ flow-4      (work)  route, ECO   +71.6     n/a       not run  n/a        n/a   E
 flow-5      (work)  route, ECO   +81.2     n/a       not run  n/a        n/a   ECO +67.5        ``reset.rst``
 flow-6      (work)  route, ECO   +78.4     n/a       not run  n/a        n/a   ECO +48.9        ``reset.rst``
 flow-7      71ca0ff route, ECO   +61.7     n/a       not run  n/a        n/a   ECO +48.2        ``reset.rst``
+flow-8      877abea route, ECO   +61.7     n/a       not run  n/a        n/a   ECO +47.9        ``reset.rst``
 model-12    561f56b model check  n/a       n/a       n/a      n/a        n/a   513 beyond       ``timing_model.rst``
 model-12s   561f56b model check  n/a       n/a       n/a      n/a        n/a   24 beyond, x16f  ``timing_model.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
@@ -117,10 +118,10 @@ signoff`` with the release bars in a clean checkout, release 1.1.
 reset-old is ``make bench`` on the RTL of 7a8509c with the testbench that
 checks the ports right after each assertion of ``rst_n``, and reset-rtl the
 same on the mended RTL with ``make reset-paths`` on its synthesized netlist.
-flow-1 to flow-7 are ``make pnr-final`` and ``make eco`` on the mended
+flow-1 to flow-8 are ``make pnr-final`` and ``make eco`` on the mended
 netlists while the flow was mended: the WNS is the flow's final report, the
-area column the ECO's final figure, both timed with the flow's SDC (flow-7's
+area column the ECO's final figure, both timed with the flow's SDC (flow-7's and flow-8's
 with 25 ps more uncertainty at 68 clock gates); ``reset.rst`` gives the
-leakage recovery's start of each, timed as sign-off times it. model-12 and
+leakage recovery's start of each, timed as that stage times it. model-12 and
 model-12s are ``make model-check`` on the build of 561f56b, at the two
 boundaries of the check and at ``BUFx16f`` with 10 fF.

@@ -7,6 +7,44 @@ capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The ECO carries the
 signed-off database through it without a change to the RTL or to the frozen
 design's scripts.
 
+Release 1.2
+-----------
+
+The ECO of release 1.2 ran on the frozen layout of the mended RTL (runs/reset.rst)
+with the same kit files. Its replacements keep 60 ps of setup slack at SS
+through each replaced cell where a candidate allows it, and its repair works
+to 60 ps (20 and 10 ps before): on the flush paths into the issue clock gates
+up to three banned cells lie on one path, and the leakage recovery keeps
+60 ps on this database. The flow's SDC, which the ECO times with, carries
+25 ps more clock uncertainty at the 68 clock gates behind ``ld_`` and ``fl_``,
+so the ECO reads those paths 25 ps tighter than sign-off does.
+
+=========== ===== ===== ===== =====
+cell        LVT   RVT   SLVT  total
+=========== ===== ===== ===== =====
+AOI21x1     48    15    33    96
+OAI21x1     25    118   32    175
+XNOR2x1     33    6     34    73
+XOR2x1      17    5     18    40
+=========== ===== ===== ===== =====
+
+Of the 384 banned instances, 381 became the xp5 cell of their own Vt and
+three SLVT ones the x2 cell (one XNOR2, two XOR2); no buffer was added for a
+replacement. Beyond the replacements the repair resized 17 cells. Two of them
+it widened (INVx3 to INVx4, INVx4 to INVx5), and the resizer moved one to
+another row to fit, which sign-off's frozen placement and its goal of no moved
+cell failed. A cell that the repair widened now takes its start's master and
+place back, so 15 cells are resized (0.02% of 63,070, ``make eco-check``) and
+none moved. The ECO's own timing, with both corners and the flow's SDC::
+
+    eco start: slow.max 55.3, slow.min 12.7, fast.max 273.9, fast.min 5.5 ps
+    eco final: slow.max 47.9, slow.min 12.3, fast.max 271.1, fast.min 5.5 ps
+
+The leakage recovery, which times the ECO's database with the ``func`` SDC at
+SS alone on the ECO's own extraction, reads +60.2 ps of setup at its start
+(+63.8 ps with the two widened cells). Sign-off, with its own extraction, reads
++67.3 ps (``signoff.rst``).
+
 Derived changes
 ---------------
 

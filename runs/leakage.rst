@@ -9,6 +9,30 @@ a higher Vt of the same cell and drive wherever every path keeps 60 ps of
 setup slack at SS. It cut the standard cells' leakage at SS by 59.8%, from
 749.2 to 301.4 uW, with no cell, pin, wire or via moved.
 
+Release 1.2
+-----------
+
+On the ECO of release 1.2 (9.0% SLVT, 17.8% LVT) the stage started at +60.2 ps
+of setup at SS, within the 1 ps guard above the 60 ps floor. The paths there
+held no swap to take back, and the stage stopped in its first settle. A start
+within the guard now makes the floor alone the bound of every batch (a start
+under the floor still stops the stage). The stage then swapped 10,321
+instances, 1,220 from SLVT to RVT, 2,663 from SLVT to LVT and 6,438 from LVT
+to RVT, with the worst setup at +60.0 ps (268 s on four threads). ``make
+leakage-measure``::
+
+    split        cells    SS uW     SS %   TT uW     TT %   FF uW     FF %
+    SLVT        -3,883  -331.93  -70.08%  -54.69  -69.97%  -35.14  -69.91%
+    LVT         -3,775   -42.27  -31.45%   -4.28  -31.20%   -2.31  -31.07%
+    RVT         +7,658   +13.85  +14.18%   +1.01  +14.20%   +0.67  +14.35%
+    total           +0  -360.35  -51.06%  -57.96  -58.55%  -36.78  -58.98%
+    PASS standard-cell leakage: recovered 345.32 uW against eco 705.67 uW at SS, saving 51.06% (bar 40%)
+
+The saving is smaller than 1.1's 59.8%. This ECO starts with fewer SLVT cells
+(9.0% against 10.8%) and less setup slack (+60.2 ps against +67.5 ps); no run
+separated the two. The figures below are those
+of release 1.1.
+
 Leakage before and after
 ------------------------
 

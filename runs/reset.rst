@@ -122,7 +122,8 @@ before the mean arrival of the registers, and the kit update replaces up to
 three banned cells on them. Each row is a whole run of ``make pnr-final`` and
 ``make eco`` (worst setup slack at SS, in ps). The flow's and the ECO's own
 figures time both corners in one session with the flow's SDC; the last column
-is timed as sign-off and the leakage recovery time it.
+is timed as the leakage recovery times it: the ``func`` SDC at SS alone, on the
+ECO's own extraction.
 
 ============ ================================ ============ ========= ===========================
 RTL          flow                             frozen final ECO final leakage start
@@ -147,6 +148,8 @@ own          the same                         +78.4        +48.9     +48.1 at an
 synchronizer                                                         three replacements there
 own          25 ps more clock uncertainty at  +61.7 (with  +48.2     +63.8, recovered to +61.0
 synchronizer those gates                      the 25 ps)   (with)
+own          the same, with the ECO's widened +61.7        +47.9     +60.2, recovered to +60.0
+synchronizer cells put back                                (with)
 ============ ================================ ============ ========= ===========================
 
 "first stage", "one edge later" and "own synchronizer" are the three forms of
@@ -158,5 +161,8 @@ so in the ECO's timing, which then chooses stronger replacements there;
 sign-off and the leakage recovery time the gates with the SDC's own
 uncertainty.
 
-The kept run's leakage recovery swapped 10,378 instances (1,232 SLVT to RVT,
-2,621 SLVT to LVT and 6,525 LVT to RVT), with the worst setup at +61.0 ps.
+In the last row the ECO's repair no longer widens a cell (runs/kit_update.rst),
+and the leakage recovery, whose start lies within its 1 ps guard, keeps the
+60 ps floor alone (runs/leakage.rst). It swapped 10,321 instances (1,220 SLVT
+to RVT, 2,663 SLVT to LVT and 6,438 LVT to RVT), with the worst setup at
++60.0 ps.
