@@ -243,23 +243,24 @@ mode  boundary worst optimism (ps)                    worst pessimism (ps)      
 ===== ======== ====================================== ====================================== ======
 func  SDC      0.7, setup slack ``ring_out_valid``,   12.0, setup slack ``rst_n``, SS        0
                SS
-func  weak     23.2, hold requirement ``ld_tag[5]``,  15.9, hold slack ``disp_imm[153]``,    141
+func  weak     23.2, hold requirement ``ld_tag[5]``,  16.0, hold slack ``disp_imm[153]``,    140
                SS                                     SS
 shift SDC      1.0, setup slack ``disp_imm[182]``, SS 16.0, setup slack ``rst_n``, SS        0
                                                       (within 100)
-shift weak     23.2, hold requirement ``ld_tag[5]``,  15.9, hold slack ``disp_imm[153]``,    372
+shift weak     23.2, hold requirement ``ld_tag[5]``,  16.0, hold slack ``disp_imm[153]``,    376
                SS                                     SS (within 100)
 ===== ======== ====================================== ====================================== ======
 
-Of 63,840 figures, 513 are beyond a bound, all at the weak boundary; they are
+Of 63,840 figures, 516 are beyond a bound, all at the weak boundary; they are
 listed in the project's pending rows with their causes, and ``make
-model-check`` lets exactly those pass, each up to its listed size. 381 are
+model-check`` lets exactly those pass, each up to its listed size. 377 are
 setup slacks at outputs at SS, 2.0 to 2.43 ps optimistic, and 30
 clock-to-outputs into 30 fF up to 2.1 ps optimistic, since the model's output
 tables hold no load between 11.52 and 46.08 fF; the others are the input
-figures above and hold slacks at ``disp_imm`` up to 15.9 ps pessimistic. The
-figures come from ``make model-check`` on the build of commit 561f56b
-(runs/timing_model.rst).
+figures above, the setup requirement of ``fl_rob_id[6]`` at TT (11.3 ps, its
+slack within 0.5 ps, as with ``ld_tag[5]``) and hold slacks at ``disp_imm`` up
+to 16.0 ps pessimistic. The figures come from ``make model-check`` on the
+build of commit 6737703 (runs/timing_model.rst).
 
 Hold. At the SDC's boundary the models' hold requirement at the 528 ``disp_``
 inputs is nowhere optimistic against the flat timing, and within 1.0 ps at the
@@ -281,11 +282,12 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, each 16 stripes of 1.6 µm
 on M9 across the whole height. The core's grid joins them from above on M9.
 Static IR drop from the M9 pins down is 1.56% (10.9 mV) on VSS and 1.13% on
-VDD in the recovered design, as in the ECO, an estimate because the SRAMs
-count at their specified power, within the specification's 3%. The recovery
-lowered the power on the workload at TT from 121.17 to 120.83 mW, most of
-which is the SRAMs' own. The drop of the core's grid above the
-M9 pins adds to it, so the core's grid may use at most the rest of the 3%, 1.44% of the supply on the worse rail.
+VDD in the recovered design (1.56% and 1.13% in the ECO), an estimate because the
+SRAMs count at their specified power, within the specification's 3%. The
+recovery lowered the power on the workload at TT from 121.15 to 120.86 mW,
+most of which is the SRAMs' own. The drop of the core's grid above the M9 pins
+adds to it, so the core's grid may use at most the rest of the 3%, 1.44% of
+the supply on the worse rail.
 
 Estimates
 ---------

@@ -62,6 +62,10 @@ flow-5      (work)  route, ECO   +81.2     n/a       not run  n/a        n/a   E
 flow-6      (work)  route, ECO   +78.4     n/a       not run  n/a        n/a   ECO +48.9        ``reset.rst``
 flow-7      71ca0ff route, ECO   +61.7     n/a       not run  n/a        n/a   ECO +48.2        ``reset.rst``
 flow-8      877abea route, ECO   +61.7     n/a       not run  n/a        n/a   ECO +47.9        ``reset.rst``
+rel12-isq   6737703 sign-off     +90.2     0         +3.4     0          0     49,546 cells     ``signoff.rst``
+rel12-eco   6737703 sign-off     +67.3     0         +4.5     0          0     15 resized       ``signoff.rst``
+rel12-leak  6737703 sign-off     +60.8     0         +5.2     0          0     51.1% leakage    ``signoff.rst``
+rel12-mod   6737703 model check  n/a       n/a       n/a      n/a        n/a   516 beyond       ``signoff.rst``
 model-12    561f56b model check  n/a       n/a       n/a      n/a        n/a   513 beyond       ``timing_model.rst``
 model-12s   561f56b model check  n/a       n/a       n/a      n/a        n/a   24 beyond, x16f  ``timing_model.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
@@ -125,3 +129,8 @@ with 25 ps more uncertainty at 68 clock gates); ``reset.rst`` gives the
 leakage recovery's start of each, timed as that stage times it. model-12 and
 model-12s are ``make model-check`` on the build of 561f56b, at the two
 boundaries of the check and at ``BUFx16f`` with 10 fF.
+
+rel12-isq, rel12-eco and rel12-leak are the sign-off runs of release 1.2 with
+``--record``, in a clean checkout of 561f56b brought to 6737703; rel12-isq ran
+before the ECO's mend, whose inputs of the frozen design are those of
+6737703, and rel12-mod is the model check among that checkout's own checks.

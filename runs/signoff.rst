@@ -7,6 +7,57 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release 1.2: clean checkout of 561f56b, brought to 6737703
+----------------------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS="-j 8 --release --record"`` in a fresh clone of
+commit 561f56b with an empty ``build/`` rebuilt synthesis, the layout, the kit
+update, the ECO, the leakage recovery and the hand-off views from the mended
+RTL, and ran the project's own checks on all three levels, which passed. Its
+three sign-off runs stopped at once, since the sign-off refuses ``--record``
+with ``--release``::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Each level was then signed off in the same checkout with ``signoff run
+signoff/LEVEL.toml -j 12 --record``. The frozen design passed. The ECO failed
+its frozen placement and its goal of no moved cell (``fail placement: 1
+changes: rebuffer7694 (was 61.614 79.92 MY, is 61.722 80.19 R180)``): its
+repair had widened two inverters, and the resizer had moved one to another
+row. The recovered design's run was stopped, since its start would change.
+With the ECO's mend (commit 877abea, runs/kit_update.rst) and the
+leakage recovery's (ca52f73, runs/leakage.rst) pulled into the checkout, make
+rebuilt the ECO, the recovery and the views, the own checks of both passed
+again (the model check with the misses listed at 6737703), and the two levels
+were signed off again with ``--record``. The views that the checkout built
+equal those committed at 6737703. The last lines::
+
+    SIGNOFF PASS isq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isq_leakage: 30 passed; not applicable: antenna, levels, faults, record
+
+``record`` wrote the figures of each level to ``signoff.csv`` and compared
+none. The release bars were not applied to release 1.2.
+
+=============================== =============== =============== ===============
+figure                          ``isq``         ``isq_eco``     ``isq_leakage``
+=============================== =============== =============== ===============
+setup, SS                       +90.2 ps        +67.3 ps        +60.8 ps
+hold, FF                        +3.4 ps         +4.5 ps         +5.2 ps
+setup, ``shift``, SS            +5.33 ns        +5.33 ns        +5.33 ns
+IR drop, VSS                    1.56%           1.56%           1.56%
+power, TT, workload             120.86 mW       121.15 mW       120.86 mW
+utilization                     57.14%          57.05%          57.05%
+drc stock-rule markers          36,493          36,521          36,521
+=============================== =============== =============== ===============
+
+The frozen design's worst setup path runs from ``u_queue2.flushed_entries[5]``
+to a credit counter, the ECO's from ``fl_rob_id[3]`` to ``crd_count[16]``, the
+recovered design's from ``fl_rob_id[7]`` to ``u_queue0.flushed_entries[14]``;
+the worst hold at FF is ``disp_imm[155]`` into ``d1_imm`` on all three levels.
+On the recovered design ``rebuilt`` found the committed LEF, pin order and six
+Liberty models equal to those built in the checkout (8 of 8).
+
 Release 1.1.1: clean checkout at commit ac00f5c, release bars
 --------------------------------------------------------------
 

@@ -20,7 +20,7 @@ Models of the mended design
 
 The design of release 1.2 (the reset mends, runs/reset.rst) was laid out
 anew, so its models and their check are new too. ``make model-check`` on
-the build of commit 561f56b gave 513 figures beyond a bound (163 for the
+the build of commit 6737703 gave 516 figures beyond a bound (163 for the
 1.1.1 models), all at the weak boundary:
 
 ===== ====== ======== ================================ ============================= ======
@@ -29,39 +29,46 @@ mode  corner boundary worst optimism                   worst pessimism          
 func  FF     SDC      0.6 setup slack ring_out_addr[7] 7.4 setup slack disp_imm[153] 0
 func  FF     weak     6.0 setup req. ring_in_data[1]   13.5 hold slack disp_imm[153] 29
 func  SS     SDC      0.7 setup slack ring_out_valid   12.0 setup slack rst_n        0
-func  SS     weak     23.2 hold req. ld_tag[5]         15.9 hold slack disp_imm[153] 91
+func  SS     weak     23.2 hold req. ld_tag[5]         16.0 hold slack disp_imm[153] 89
 func  TT     SDC      0.7 setup slack ring_out_addr[3] 10.0 setup slack rst_n        0
-func  TT     weak     2.9 setup req. disp_imm[148]     15.3 hold slack disp_imm[153] 21
+func  TT     weak     11.3 setup req. fl_rob_id[6]     15.3 hold slack disp_imm[153] 22
 shift FF     SDC      0.9 setup req. disp_imm[4]       8.0 setup slack disp_imm[153] 0
-shift FF     weak     6.0 setup req. ring_in_data[1]   13.5 hold slack disp_imm[153] 33
+shift FF     weak     6.0 setup req. ring_in_data[1]   13.5 hold slack disp_imm[153] 35
 shift SS     SDC      1.0 setup slack disp_imm[182]    16.0 setup slack rst_n        0
-shift SS     weak     23.2 hold req. ld_tag[5]         15.9 hold slack disp_imm[153] 336
+shift SS     weak     23.2 hold req. ld_tag[5]         16.0 hold slack disp_imm[153] 334
 shift TT     SDC      0.9 setup req. disp_imm[143]     11.0 setup slack rst_n        0
-shift TT     weak     3.5 setup req. disp_imm[148]     15.3 hold slack disp_imm[153] 3
+shift TT     weak     9.8 setup req. fl_rob_id[6]      15.3 hold slack disp_imm[153] 7
 ===== ====== ======== ================================ ============================= ======
 
 At the SDC's own boundary every figure is within its bound, ``rst_n``'s setup
-check included (12.0 ps pessimistic in ``func`` at SS). Of the 513, 381 are
+check included (12.0 ps pessimistic in ``func`` at SS). Of the 516, 377 are
 setup slacks at outputs at SS, optimistic by 2.0 to 2.43 ps (``disp_ready``,
 ``crd_count``, the ``iss_`` outputs, ``ring_out_write``, ``scan_out``), 30
 clock-to-outputs at SS up to 2.1 ps optimistic and 2 late insertions of
-``clk`` (2.18 ps), all from the output tables' missing load points; 72 input
+``clk`` (2.18 ps), all from the output tables' missing load points; 77 input
 setup requirements up to 4.3 ps optimistic at ``disp_imm`` and ``disp_opcode``
 and 6.0 ps at ``ring_in_data[1]`` at FF; 26 hold slacks at ``disp_imm`` up to
-15.9 ps pessimistic in ``func``; and the hold requirement of ``ld_tag[5]`` at
-SS, 23.2 ps optimistic in both modes. The last is a class of its own: its
-hold slack agrees within 1.4 ps (flat 193.2 ps, model 194.6 ps in ``func``),
-and the requirement, the port's arrival less the slack, differs because the
-weak driver reaches the port 21.8 ps later into the routed net than into the
-model's lumped early load, a delay that the model counts inside its hold
-check. No hold requirement was beyond a bound on the earlier layouts. ``flow/handoff/model_check_listed.csv`` and the ``timing_model``
-rows of signoff/pending name these ports and sizes, and the check ends::
+16.0 ps pessimistic in ``func``; and four requirements whose slacks agree:
+the hold requirement of ``ld_tag[5]`` at SS, 23.2 ps optimistic in both modes,
+and the setup requirement of ``fl_rob_id[6]`` at TT, 11.3 ps in ``func`` and
+9.8 ps in ``shift``. Those are a class of their own. ``ld_tag[5]``'s hold
+slack agrees within 1.4 ps (flat 193.2 ps, model 194.6 ps in ``func``) and
+``fl_rob_id[6]``'s setup slack within 0.5 ps; a requirement is the port's
+arrival less (hold) or plus (setup) the slack, and the weak driver reaches
+these ports 12 to 22 ps later into the routed net than into the model's
+lumped early load, a delay that the model counts inside its check. No such
+figure was beyond a bound on the earlier layouts.
+``flow/handoff/model_check_listed.csv`` and the ``timing_model`` rows of
+signoff/pending name these ports and sizes, and the check ends::
 
-    model check: 12 runs, 513 figures beyond a bound, 513 of them listed in signoff/pending, 0 not listed: PASS
+    model check: 12 runs, 516 figures beyond a bound, 516 of them listed in signoff/pending, 0 not listed: PASS
+
+The build of commit 561f56b, whose ECO still moved a widened cell, gave 513
+of the same classes but ``fl_rob_id[6]``'s.
 
 An earlier layout of the mended RTL (commit 2fe2c37, whose ring mend was
-dropped) gave 107 figures beyond a bound of the same classes but the last, so
-the count follows the layout more than the model writing.
+dropped) gave 107 figures beyond a bound of the same classes but the port
+class, so the count follows the layout more than the model writing.
 
 The models have no arc for the fall of ``disp_ready``, ``crd_count`` and
 ``iss_valid`` on the assertion of ``rst_n``, which runs through the clear arc

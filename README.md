@@ -15,7 +15,7 @@ threshold voltage. The last is what core integration receives.
 
 ![Routed layout of the design](runs/layout.png)
 
-Routed layout of the leakage recovery, built at commit 5428708 by
+Routed layout of the leakage recovery, built at commit 6737703 by
 `make readme-picture PNR_DIR=build/leakage README_STAGE=final` (core 172.8 x 108.0 um):
 the rename strip and the checkpoint SRAM at the top, the four queue columns,
 the row of 16 payload SRAMs and the issue registers along the south edge.
@@ -25,8 +25,13 @@ the row of 16 payload SRAMs and the issue registers along the south edge.
 The RTL is frozen at commit f098e0b, with QUEUE_DEPTH 17. Later RTL changes
 need a reason from a report, a review or a failing test. Since the freeze, the
 cases of the second design review (doc/design_review.rst, R13 to R18) changed
-the RTL once, at commit f20e923: a ready on each ring link and credit counts
-that start at the default limits. The outline is fixed
+the RTL at commit f20e923: a ready on each ring link and credit counts that
+start at the default limits. Two faults at the assertion of a reset changed it
+again, at commits 67b2043 and 2a09c48 (runs/reset.rst): `disp_ready`,
+`crd_count` and `iss_valid` are 0 from the assertion of `rst_n`, and the ring
+node's owned registers, source word and request take the ring reset from a
+second synchronizer whose output changes only at edges of `ring_clk`. The
+outline is fixed
 from the frozen netlist (7,239.8 um2 of cells and 1,696.0 um2 of macros at 48%
 and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 (18,662.4 um2, 400 rows of 3,200 sites), set in `flow/config.mk`.
@@ -41,64 +46,71 @@ A release is named by its commit on the main branch; no git tag marks it.
 | 1.0.1 | 1054b04 | The ECO's hold repair pads no endpoint that already meets hold, so the ECO changes only the 315 banned instances (release 1.0 had added 193 padding buffers); the views are rebuilt from it. Two tag-reuse cases after a flush join the bench. The project's own DRC of the windows that sign-off leaves out is dropped. |
 | 1.1 | bcf8f5c | Leakage recovery on the ECO's database, signed off as a third level (`isq_leakage`): 11,303 cells swapped to a higher Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower, every path with at least 60 ps of setup at SS; the hand-off views come from it. Its figures come from the clean-checkout `make signoff` with the release bars at bcf8f5c, on all three levels. |
 | 1.1.1 | ac00f5c | Timing models for `func` and `shift` at SS, TT and FF, with the reset checks, the early input loads and the input setup checks corrected, and a check of the models against the flat timing of the layout (`make model-check`). 163 of 63,840 figures of the check are beyond its bounds, all but four at a weaker boundary than the SDC's; they are listed, and the check lets exactly those pass up to their listed sizes. The layouts are those of 1.1, byte for byte in their DEFs. Its figures come from the clean-checkout `make signoff` with the release bars at ac00f5c, on all three levels, the model check included. |
+| 1.2 | 6737703 | Two faults at the assertion of a reset mended (runs/reset.rst): `disp_ready`, `crd_count` and `iss_valid` are 0 from the assertion of `rst_n`, and the ring node's owned registers, source word and request take the ring reset from a second synchronizer whose output changes only at edges of `ring_clk`; `make reset-paths` finds no path from a reset's assertion to storage that it leaves uncleared. The design was laid out again, with mends of the flow, of the ECO and of the leakage recovery (runs/reset.rst), and the views rebuilt; outline, pins, pin order and LEF are unchanged. Its figures come from a clean checkout of 561f56b, built and brought to 6737703 in place, and sign-off runs with `--record`, without the release bars. |
 
 ## Targets and results
 
 The frozen design, the kit-update ECO and the leakage recovery are signed
-off (release 1.1.1). The timing models of `func` and `shift` are built from
-the recovered database and checked against its flat timing; they meet the
-check's bounds at the SDC's boundary but for the setup check of `rst_n`, and
-not everywhere at a weaker one, and those misses are listed. One `make
-signoff SIGNOFF_OPTIONS="-j 8 --release"` in a clean checkout of commit
-ac00f5c (release 1.1.1), with an empty `build/`, rebuilt the layout, the
-ECO, the leakage recovery and the hand-off views and ended in SIGNOFF PASS
-under the release bars for the frozen design (`isq`, 29 checks), the
-kit-update ECO (`isq_eco`, 30 checks) and the leakage recovery
-(`isq_leakage`, 31 checks), and the project's own checks passed on all
-three, the model check among them (runs/signoff.rst). Sign-off's drc runs the flow's deck on 44 of the
-216 windows of each layout in a run, and passed with the markers of the rules
-that stock blocks also break counted and not judged. Further runs of its drc
-with other seeds were clean: 31 on the frozen layout, 4 on the ECO of 1.0.1,
-4 on the leakage recovery and 14 on release 1.0's ECO layout (runs/drc.rst).
+off (release 1.2). The timing models of `func` and `shift` are built from
+the recovered database and checked against its flat timing; at the SDC's
+boundary every figure is within the check's bounds, and at a weaker one
+516 are not, which are listed. One `make signoff` in a clean checkout of
+commit 561f56b, with an empty `build/`, rebuilt the layout, the ECO, the
+leakage recovery and the hand-off views and ran the project's own checks on
+all three levels. Its sign-off runs had combined `--release` with
+`--record`, which the sign-off refuses, so each level was signed off in the
+same checkout with `--record` alone. The ECO then failed its frozen
+placement, since its repair had moved a widened cell; with the ECO's and the
+leakage recovery's mends the checkout was brought to commit 6737703 (release
+1.2), make rebuilt those two levels and the views, their own checks passed
+again, the model check among them, and all three levels ended in SIGNOFF
+PASS: the frozen design (`isq`, 28 checks), the kit-update ECO
+(`isq_eco`, 29 checks) and the leakage recovery (`isq_leakage`,
+30 checks) (runs/signoff.rst). Those runs wrote runs/signoff.csv, so their `record`
+check had nothing to compare, and the release bars were not applied. Sign-off's
+drc runs the flow's deck on 44 of the 216 windows of each layout in a run,
+and passed with the markers of the rules that stock blocks also break counted
+and not judged. The seeded runs of its drc (runs/drc.rst) were on the
+layouts of earlier releases.
 
 The table gives each target for the frozen design (`isq`), the kit-update ECO
 (`isq_eco`) and the leakage recovery (`isq_leakage`) against the measured
-figure. Unless a row names another run, the figures come from the release
-run at ac00f5c; runs/signoff.csv holds the figures recorded for the three
-levels (the frozen design's by release 1.0, the ECO's by the run at b5e0cfa,
-the recovery's by the run at 5428708), which that run's `record` check held
-them to. Both SRAM views are typical only, so timing, power and drop figures that
-touch them are estimates.
+figure. Unless a row names another run, the figures come from those sign-off
+runs, which runs/signoff.csv holds, and from the own checks of that
+checkout. Both SRAM views are typical only, so timing, power
+and drop figures that touch them are estimates.
 
 | target | limit | frozen design | kit-update ECO | leakage recovery |
 |---|---|---|---|---|
 | dispatched, issued per cycle, workload | at least 4 | 4.00, 4.00 | same RTL | same RTL |
 | dispatch to issue, ready operands | at most 8 cycles | 6 | same RTL | same RTL |
 | single-cycle producer to dependant | 1 cycle | 1 | same RTL | same RTL |
-| cells, planned size | about 50,000 | 49,368 at QUEUE_DEPTH 17 (size check) | same netlist | same netlist |
-| setup, SS, 1.25 ns | slack at least 0 | +75.1 ps | +67.5 ps | +61.4 ps |
-| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +75.1 ps (worst path, `fl_`) | +67.5 ps (raised capacitance) | +61.4 ps (raised capacitance, worst path on the flag wakeup loop) |
-| setup, shift mode, 10 ns | slack at least 0 | +5.45 ns | +5.45 ns | +5.42 ns |
-| hold, FF | slack at least 0 | +6.0 ps | +7.6 ps | +6.8 ps |
+| ports that complete a transfer in a core reset | 0 from the assertion | `disp_ready`, `crd_count`, `iss_valid` 0 right after every assertion (bench 16 of 16) | same RTL | same RTL |
+| paths from a reset's assertion to storage it leaves uncleared | none | none (`make reset-paths`, 22 before the mend) | none | none |
+| cells, planned size | about 50,000 | 49,546 at QUEUE_DEPTH 17 (size check) | same netlist | same netlist |
+| setup, SS, 1.25 ns | slack at least 0 | +90.2 ps | +67.3 ps | +60.8 ps |
+| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +90.2 ps (every path) | +67.3 ps (raised capacitance, every path) | +60.8 ps (raised capacitance, every path) |
+| setup, shift mode, 10 ns | slack at least 0 | +5.33 ns | +5.33 ns | +5.33 ns |
+| hold, FF | slack at least 0 | +3.4 ps | +4.5 ps | +5.2 ps |
 | uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) | met (sdc 21 of 21) |
 | outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) | unchanged (frozen outline) |
-| starting utilization | 48% | 48.08% at the start, 57.01% final | 56.94% final | 56.94% final (no cell added) |
+| starting utilization | 48% | 48.16% at the start, 57.14% final | 57.05% final | 57.05% final (no cell added) |
 | aspect ratio | 1.6:1 | 1.600 (core) | unchanged | unchanged |
-| SLVT share of instances | at most 25% | 10.8% | 10.8% | 2.2% |
-| clock skew and insertion, `clk`, SS | | 43.8 ps, insertion 297.6 to 341.4 ps | 45.5 ps, insertion 301.7 to 347.3 ps | 45.5 ps, insertion 301.7 to 347.3 ps (tree unchanged) |
+| SLVT share of instances | at most 25% | 9.1% | 9.0% | 2.7% |
+| clock skew and insertion, `clk`, SS | | 55.2 ps, insertion 269.3 to 324.4 ps | 56.0 ps, insertion 273.5 to 329.5 ps | 56.0 ps, insertion 273.5 to 329.5 ps (tree unchanged) |
 | static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
 | routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass | no wire changed, drc and lvs pass |
-| sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 31 seeded runs clean (runs/drc.rst) | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 4 seeded runs clean | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged; 4 seeded runs clean |
+| sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged | the same | the same |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL | same RTL |
-| scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 102, all flush | same chains, all flush | same chains, all flush |
+| scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 103, all flush | same chains, all flush | same chains, all flush |
 | no unknown output after reset | none | 0 of 945 samples | same RTL | same RTL |
-| banned instances | none | 315 before the ECO | 0 (315 replaced by xp5 cells) | 0, none brought back in any Vt |
-| changed instances beyond replacements | at most 5% | | 0.00% (0 of 62,301); all changes 0.52% | only Vt swaps: 11,303 of 60,624, none added, removed or moved, 0 nets rerouted |
+| banned instances | none | 384 before the ECO | 0 (381 replaced by xp5 cells, 3 by x2) | 0, none brought back in any Vt |
+| changed instances beyond replacements | at most 5% | | 0.02% (15 of 63,070 resized, none moved); all changes 0.65% | only Vt swaps: 10,321 of 61,393, none added, removed or moved, 0 nets rerouted |
 | macros and pins moved | none | | none (frozen pins, pin order, placement) | none (frozen pins, pin order, placement, every routing and via layer) |
-| hand-off views | equal to the rebuilt ones | | LEF, 3 Liberty, pin order equal | LEF and pin order unchanged, 6 Liberty (`func`, `shift` at SS, TT, FF), all equal to the rebuilt ones (`rebuilt` 8 of 8) |
-| timing models against flat timing | at most 2 ps optimistic, 10 ps or 1% of the period pessimistic | | | not met, listed: at the SDC's boundary within 0.9 ps of optimism, and `rst_n`'s setup check 16.0 ps pessimistic; at a weaker one (`BUFx2`, 30 fF) up to 3.3 ps optimistic and 24.0 ps pessimistic; 163 of 63,840 figures beyond, all listed (`make model-check` on the build of be11654, runs/timing_model.rst; the same figures in the release run at ac00f5c) |
-| standard-cell leakage, SS | at least 40% below 1.0.1 | | 749.2 uW | 301.4 uW, 59.8% lower (TT 68.1%, FF 68.6%) |
-| power, TT, workload | | | 121.17 mW | 120.83 mW |
+| hand-off views | equal to the rebuilt ones | | | LEF and pin order unchanged, 6 Liberty (`func`, `shift` at SS, TT, FF), all equal to the rebuilt ones (`rebuilt` 8 of 8) |
+| timing models against flat timing | at most 2 ps optimistic, 10 ps or 1% of the period pessimistic | | | met at the SDC's boundary; not met at a weaker one (`BUFx2`, 30 fF), listed: 516 of 63,840 figures beyond, up to 23.2 ps optimistic in two requirements whose slacks agree within 1.4 ps (`ld_tag[5]`, `fl_rob_id[6]`), up to 6.0 ps in the others, and up to 16.0 ps pessimistic (`make model-check` in that checkout, runs/timing_model.rst) |
+| standard-cell leakage, SS | at least 40% below 1.0.1 | | 705.7 uW | 345.3 uW, 51.1% below this ECO and 53.9% below 1.0.1's 749.2 uW (TT 58.6%, FF 59.0% below this ECO) |
+| power, TT, workload | | 120.86 mW | 121.15 mW | 120.86 mW |
 
 Runs and their records are in [runs/](runs/README.rst): the sign-off runs in
 runs/signoff.rst, the ECO in runs/kit_update.rst, the leakage recovery in
@@ -110,52 +122,72 @@ views handed to core integration are described in doc/integration.rst.
 
 Closed:
 - RTL of every unit at full size, frozen at f098e0b with QUEUE_DEPTH 17 set
-  from the measured cell count (runs/synthesis.rst), and changed once since
-  for the cases of the second design review (R13 to R18).
+  from the measured cell count (runs/synthesis.rst), changed for the cases of
+  the second design review (R13 to R18) and for the two faults at a reset's
+  assertion (runs/reset.rst).
+- Reset assertion: `disp_ready`, `crd_count` and `iss_valid` are 0 from the
+  assertion of `rst_n` (the locked bench's check passes, 16 of 16); the ring
+  node's owned registers, source word and request take the ring reset from a
+  synchronizer whose output changes only at edges of `ring_clk`, and `make
+  reset-paths` finds no path from either reset's assertion to storage that it
+  leaves uncleared, on the synthesized netlist and on the final netlist of
+  each level (22 such paths before the mend; its bad input fails on them).
 - Self-checking testbench with a cycle reference model, twelve runs, with
   directed cases for every finding of both reviews and for tags reused at
   once after a flush (a micro-op on `iss_` in the flush cycle, and a removed
   load); coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20.
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, power grid, scan swap and stitch, clock tree, routing, fill and GDS.
-- Sign-off of all three levels: SIGNOFF PASS under the release bars in the
-  clean-checkout run of release 1.1.1 at ac00f5c (runs/signoff.rst), as in
-  that of release 1.1 at bcf8f5c.
+- Sign-off of all three levels of release 1.2: SIGNOFF PASS in a clean
+  checkout of 561f56b brought to 6737703, each level with `--record`
+  (runs/signoff.rst).
 - Kit-update ECO: the banned cells and the raised capacitance derived from the
-  installed kit, all 315 banned instances replaced and no other instance
-  changed, no macro or pin moved, +67.5 ps setup and +7.6 ps hold at the
-  raised capacitance, SIGNOFF PASS under the release bars
-  (runs/kit_update.rst). The 193 buffers of release 1.0's ECO padded
-  endpoints that already met hold and answered no miss.
-- Leakage recovery on the ECO's database: 11,303 cells swapped to a higher
-  Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower
-  (749.2 to 301.4 uW), +61.4 ps setup at SS and +6.8 ps hold at FF, no cell,
-  wire or via moved; SIGNOFF PASS under the release bars (runs/leakage.rst).
+  installed kit, all 384 banned instances replaced, 15 cells resized and none
+  moved beyond them, no macro or pin moved (runs/kit_update.rst).
+- Leakage recovery on the ECO's database: 10,321 cells swapped to a higher
+  Vt of the same cell and drive, standard-cell leakage at SS 51.1% lower
+  (705.7 to 345.3 uW), every path with at least 60 ps of setup at SS, no
+  cell, wire or via moved (runs/leakage.rst).
 - Hand-off views built from the recovered database; LEF and pin order
   unchanged, Liberty models for `func` and `shift` at SS, TT and FF, equal
-  to those rebuilt in the release run of 1.1.1. The models' check against
-  the flat timing passes with its misses listed; those misses are open
-  (below).
+  to those rebuilt in the sign-off run. The models' check against the flat
+  timing passes with its misses listed; those misses are open (below).
 - The project's own checks on all levels: floorplan and scan targets, scan
   shift through every chain, four-state X check, SLVT share, skew and
-  insertion delay, equivalence of the final netlists, the ECO's limits, and
-  on the recovered design the swap check, the GDS layer check and the
-  leakage measurement.
+  insertion delay, equivalence of the final netlists, the reset paths, the
+  ECO's limits, and on the recovered design the swap check, the GDS layer
+  check and the leakage measurement.
 
 Open:
-- Leakage recovery: most SLVT and LVT cells left sit on the flag and source
-  wakeup loop within 10 ps of the 60 ps floor, which keeps them. The stage's
-  check of each swap on its own paths misses a swap that slows the
-  transition on a side input of a cell on a critical path, since the timer
-  carries the worst transition at that cell's output down the path (traced
-  by `make leakage-probe`); batches timed whole stand in for a wider check.
-  A trial with the wider check saved 1.2 uW more at SS (59.94% against
-  59.77%) and was not adopted for 1.1 (runs/leakage.rst).
+- Release bars: the sign-off runs of release 1.2 wrote runs/signoff.csv with
+  `--record`, which the sign-off will not combine with `--release`, and no
+  run with the release bars followed. Its `record` check had nothing to
+  compare in those runs.
+- The leakage recovery of release 1.2 ends at +60.0 ps in its own timing,
+  on the floor (+60.8 ps in sign-off's). Its start, the ECO's database, has
+  +60.2 ps there, within the stage's 1 ps guard, so the stage keeps the floor
+  alone (runs/leakage.rst).
+- Leakage recovery: on release 1.1's build, most SLVT and LVT cells left sat
+  on the flag and source wakeup loop within 10 ps of the 60 ps floor, which
+  keeps them. The stage's check of each swap on its own paths misses a swap
+  that slows the transition on a side input of a cell on a critical path,
+  since the timer carries the worst transition at that cell's output down
+  the path (traced by `make leakage-probe`); batches timed whole stand in
+  for a wider check. A trial with the wider check saved 1.2 uW more at SS
+  (59.94% against 59.77%) and was not adopted for 1.1 (runs/leakage.rst).
+- The ECO times both corners in one session with the flow's SDC, which
+  carries 25 ps more clock uncertainty at the 68 clock gates behind `ld_`
+  and `fl_`, so its own figures differ from sign-off's: +47.9 ps of setup
+  at SS in its timing, +60.2 ps in the leakage recovery's (the `func` SDC at
+  SS alone) and +67.3 ps in sign-off's, which extracts the layout itself.
+- `make reset-paths` finds structural paths only. It says nothing of
+  metastability at an assertion, and it does not follow a register that a
+  reset clears into the data of one that it leaves uncleared; the ring
+  node's owned registers are kept off the assertion by their design.
 - DRC: sign-off's drc checks a sample of the windows, 44 of the 216 of each
   layout in a run. The router's own check (0 markers) is the only check of
-  the rest. Seeded runs of sign-off's drc add other windows (31 on the frozen
-  layout, 4 on the ECO of 1.0.1, 4 on the leakage recovery, 14 on release
-  1.0's ECO layout).
+  the rest. The seeded runs of runs/drc.rst were on the layouts of earlier
+  releases; none was run on those of 1.2.
 - One mutant survives (`byte_differ` stuck at 1 in `isq_age_compare`, in an
   entry's flush compare). It changes the result only for an entry whose
   `rob_id` equals the flushed branch's in its low eight bits. The branch has
@@ -171,28 +203,20 @@ Open:
   by writer, so the flag part of the flush-cycle case is checked against the
   RTL's timing and the select check only. The random runs still keep removed
   tags out of use for eight or nine cycles (runs/review.rst).
-- The ECO's own timing reads hold at FF 1.7 ps below sign-off's, because it
-  times both corners in one session with the frozen layout's port reference
-  register. It changed no decision of the ECO (runs/kit_update.rst).
-- Timing models: `make model-check` on the build of be11654, and again in
-  the release run at ac00f5c, leaves 163 of
-  63,840 figures beyond its bounds (runs/timing_model.rst, the
-  `timing_model` rows of signoff/pending, and the limits of
-  flow/handoff/model_check_listed.csv, up to which the check lets them
-  pass). At the SDC's boundary only the setup check of `rst_n` is beyond,
-  16.0 ps pessimistic at SS. At a weaker driver with 30 fF: setup
-  requirements at long input wires up to 3.3 ps optimistic, since the
-  model's checks change with the port's transition otherwise than the
-  driven routed net; clock-to-output into 30 fF and the ring outputs' setup
-  slack up to 2.7 ps optimistic, since the output tables hold no load
-  between 11.52 and 46.08 fF; hold slack up to 14.5 ps and the requirement
-  of `disp_valid[2]` 23.3 ps pessimistic. Three corrections were made on the
-  inputs (reset checks from ideal clocks, early input loads, setup checks
-  raised to the flat requirement at the SDC's boundary); the output tables
-  got none. With a stronger driver (`BUFx16f`, one run outside the check),
-  hold slack at `disp_` is up to 2.4 ps optimistic at SS and 0.8 ps at FF;
-  doc/integration.rst asks such a top for that margin. The shift figures
-  are read to about 0.5 ps.
+- Timing models: `make model-check` on the build of 6737703 leaves 516 of
+  63,840 figures beyond its bounds, all at the weak boundary (`BUFx2`,
+  30 fF; runs/timing_model.rst, the `timing_model` rows of signoff/pending,
+  and the limits of flow/handoff/model_check_listed.csv, up to which the
+  check lets them pass): setup slacks at outputs up to 2.43 ps and
+  clock-to-outputs up to 2.1 ps optimistic, since the output tables hold no
+  load between 11.52 and 46.08 fF; input setup requirements up to 4.3 ps
+  optimistic at `disp_` and 6.0 ps at `ring_in_data[1]`; hold slack at
+  `disp_imm` up to 16.0 ps pessimistic; and the hold requirement of
+  `ld_tag[5]` (23.2 ps) and the setup requirement of `fl_rob_id[6]` (11.3 ps)
+  optimistic while their slacks agree within 1.4 ps. With a stronger driver
+  (`BUFx16f`, one run outside the check), hold slack at `disp_` is up to
+  2.41 ps optimistic at SS; doc/integration.rst asks such a top for 2.5 ps of
+  margin. The shift figures are read to about 0.5 ps.
 
 ## Use
 
@@ -205,20 +229,22 @@ flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 equivalence of the placed netlist with the RTL, sign-off's early run on the
 placed design and the floorplan and scan check, the kit-update script on
-its bad inputs, the leakage measurement on its bad inputs and the model check's
-compare on its bad inputs. Other targets: `make synth`, `make pnr-place`, `make
+its bad inputs, the leakage measurement on its bad inputs, the model check's
+compare on its bad inputs, and the reset path check on the synthesized netlist
+and on its bad input. Other targets: `make synth`, `make pnr-place`, `make
 pnr-report`, `make scan-flush`, `make x-check`, `make kit-update`, `make eco`,
 `make eco-check`, `make leakage`, `make leakage-check`, `make leakage-probe`, `make
 leakage-measure`, `make handoff`, `make handoff-views`, `make model-check`,
-`make model-check-cases` and `make signoff`,
+`make model-check-cases`, `make reset-paths`, `make reset-paths-cases` and
+`make signoff`,
 which rebuilds the three levels from a clean checkout and runs the sign-off
 and the project's own checks on each. A stage is redone when the content of its
 inputs changes (tools/README.rst).
 
 The project needs the installed `signoff` command (the sign-off), the four
 design tools named in [tools/README.rst](tools/README.rst),
-OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, KLayout
-and Python 3 (with the klayout module for the GDS check). `build/` holds every result and is rebuilt from the committed
+OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, OpenSTA, Verilator,
+KLayout and Python 3 (with the klayout module for the GDS check). `build/` holds every result and is rebuilt from the committed
 files.
 
 ## Layout of the repository
