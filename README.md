@@ -115,8 +115,10 @@ and drop figures that touch them are estimates.
 Runs and their records are in [runs/](runs/README.rst): the sign-off runs in
 runs/signoff.rst, the ECO in runs/kit_update.rst, the leakage recovery in
 runs/leakage.rst, the seeded DRC runs in
-runs/drc.rst, the bench cases of the second review in runs/review.rst. The
-views handed to core integration are described in doc/integration.rst.
+runs/drc.rst, the bench cases of the second review in runs/review.rst, the
+reset mends and the layout runs that followed in runs/reset.rst, and the
+timing models' check in runs/timing_model.rst. The views handed to core
+integration are described in doc/integration.rst.
 
 ## Status
 
