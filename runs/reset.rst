@@ -1,9 +1,9 @@
 Reset assertion
 ===============
 
-Two faults at the assertion of a reset, mended in the RTL at commit 67b2043
-and carried through a new run of the flow, the kit-update ECO and the leakage
-recovery.
+Two faults at the assertion of a reset, mended in the RTL at commits 67b2043
+(the ports) and 2a09c48 (the ring node), and carried through a new run of the
+flow, the kit-update ECO and the leakage recovery.
 
 Ports open until the next edge
 ------------------------------
@@ -26,7 +26,7 @@ before (7a8509c)             13 of 16; ``reset_core``: ``disp_ready 1, crd_count
                              iss_valid 0001``; ``reset_ring``: ``disp_ready 1, crd_count
                              08000, iss_valid 1111``; ``random,seed=2``: ``disp_ready 1,
                              crd_count 00421, iss_valid 1111``
-after (67b2043)              16 of 16
+after (2a09c48)              16 of 16
 ============================ ================================================================
 
 Coverage (3 of 3), mutants (29 of 30 and 20 of 20, the same survivor as
