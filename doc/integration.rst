@@ -124,7 +124,7 @@ clock            period                      notes
 Both clocks enter without a divider. The model carries each clock's
 insertion delay from the pin to the registers, so the top balances its tree
 against the model's clock arcs. Each clock has its own reset, asserted
-asynchronously and released through a two-flop synchronizer of its domain
+asynchronously and released through two-flop synchronizers of its domain
 (``rst_n`` for ``clk``, ``ring_rst_n`` for ``ring_clk``). Either may be
 asserted alone, and no port accepts a transfer while the logic behind it is in
 reset.

@@ -452,8 +452,10 @@ Resets
 ------
 
 The two domains reset alone. Each reset is asserted asynchronously and released
-through a two-flop synchronizer of its domain. ``test_mode`` bypasses the
-synchronizers. At power-up both resets must be asserted together across at
+through two-flop synchronizers of its domain. ``test_mode`` bypasses the
+synchronizers. The edges below are counted for a release that meets the
+recovery time of the synchronizers' first flops. A release within that window
+can be taken at the next edge instead, which moves the edges by one. At power-up both resets must be asserted together across at
 least four rising edges of ``ring_clk``, so that the handshake between the
 domains starts idle.
 

@@ -493,26 +493,35 @@ and the core cannot capture a mix of old and new bits (design review, finding
 R7).
 
 The source and the request are not cleared by a ring reset, so they must not
-see its asynchronous assertion either. A register (``running``) follows the
-synchronized ring reset one edge later, and the start of a transfer and the
-request's next state are formed from it. The assertion then reaches neither
-the source's enable nor the request's next state, and a transfer may still
-start at the first edge after the assertion. The word that it loads is what
-the owned registers held before that edge. Those registers are cleared by the
-reset and take its assertion at the edge in whose setup window it falls, so a
-transfer that starts at the next edge could load a mix of old and new bits if
-``running`` missed the assertion at that same edge. The synchronizer's output
-reaches ``running`` directly and the owned registers through their clear and
-write logic, so ``running`` sees it first in the layout (runs/reset.rst), but
-no structure excludes the case.
+see its asynchronous assertion either. A second synchronizer of ``ring_rst_n``
+(``isq_reset_edge``), with a first stage of its own, gives ``ring_running``,
+which changes only at edges of ``ring_clk``. It falls at the first edge after
+the assertion and rises two edges after the release. The clear and the write of
+the owned registers, the start of a transfer and the request's next state are
+formed from it, so the owned registers change whole at an edge and a transfer
+loads what they held before its edge.
+
+``ring_in_ready`` is formed from both synchronizers. The reset synchronizer's
+output drops it at the assertion itself, and ``ring_running`` keeps it at 0
+until the owned registers have left the reset. The two first stages resolve a
+release near an edge independently and can take it one edge apart. Ready then
+rises with the later one, so no packet is taken before the logic that applies
+it is out of reset, and the first take moves by one edge. Where the reset
+synchronizer is the later, a write waiting at the port is applied one edge
+before its take. The sender holds the packet unchanged until then, so the
+register ends with the same value. ``make ring-release`` simulates each first
+stage late in turn.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-a two-flop reset synchronizer (``isq_reset_sync``) in the domain of each. All
-other registers reset synchronously from the synchronized reset, and in the
-ring node from ``ring_running`` (section Register ring and its crossing). Each
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously. ``rst_n`` is
+released through one two-flop reset synchronizer (``isq_reset_sync``) in the
+core domain. ``ring_rst_n`` is released through two in the ring domain, an
+``isq_reset_sync`` and the ``isq_reset_edge`` that gives ``ring_running``
+(section Register ring and its crossing). All other registers reset
+synchronously from the synchronized reset, and the ring node's owned
+registers, source and request from ``ring_running``. Each
 domain can be reset while the other runs, and no port accepts a transfer while
 the logic behind it is in reset. No register that a reset leaves uncleared
 takes that reset's asynchronous assertion into its next state or enable;
@@ -531,6 +540,7 @@ core alone      Queues, dispatch and issue pipelines, delay lines, wakeup histor
 ring alone      The ring registers return to their defaults and packets held in the node
                 are dropped. ``ring_in_ready`` falls with the reset synchronizer as soon as
                 ``ring_rst_n`` is asserted, so no packet is taken into a node in reset, and
+                rises once both ring synchronizers have released.
                 ``ring_out_valid`` falls at the next edge of ``ring_clk``. A
                 transfer under way, or started at the first edge in the reset,
                 completes with the value it carries. After release the
@@ -552,11 +562,12 @@ no chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and
 both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers, so
 that the resets are controlled from their pins during test. Registers reset
 synchronously because no ASAP7 scan flop has an asynchronous reset, which lets
-each register map to a scan flop. The flops of the two reset synchronizers and
+each register map to a scan flop. The two flops of each ``isq_reset_sync`` and
 the first stage of ``isq_reset_edge`` are the exception and stay off the chains.
-``ring_running`` is a scan flop on chain 7, so in test mode the ring node's
-owned registers, source and request take the reset through it, one edge after
-the pin, or from the chain. Chain lengths come from the scan run.
+``isq_reset_edge`` has no bypass. Its output flop, ``ring_running``, is a scan
+flop on chain 7, so in test mode the ring node's owned registers, source,
+request and ``ring_in_ready`` take the reset through it, from the first stage
+at the next edge, or from the chain. Chain lengths come from the scan run.
 
 Clock gates are ASAP7 integrated clock gate cells behind ``isq_clock_gate``,
 with ``scan_en`` on their test enable, so all gates pass the clock in

@@ -25,10 +25,13 @@ module isq_ring #(
   localparam logic [20:0] DEFAULTS = {1'b1, {4{DEFAULT_LIMIT}}};
 
   // link handshake
-  // ready comes from the skid stage and the reset synchronizer only, because a ready that followed
-  // ring_in_valid or ring_out_ready would loop around the ring. The reset term drops it as soon as a
-  // ring reset is asserted, so no packet is taken into a node in reset. It is taken ahead of the test
-  // bypass, which would join test_mode and ring_rst_n to the port.
+  // ready comes from the skid stage and the two reset synchronizers only, because a ready that
+  // followed ring_in_valid or ring_out_ready would loop around the ring. ring_released drops it as
+  // soon as a ring reset is asserted, so no packet is taken into a node in reset. ring_running keeps
+  // it at 0 until the owned registers, the transfer start and the request have left the reset too:
+  // the two synchronizers resolve the release on their own, possibly one edge apart, and ready rises
+  // with the later. It is taken ahead of the test bypass, which would join test_mode and ring_rst_n
+  // to the port.
   logic take;
   logic out_free;
   logic skid_valid;
@@ -36,7 +39,7 @@ module isq_ring #(
   logic [7:0]  skid_addr;
   logic [15:0] skid_data;
 
-  assign ring_in_ready = ring_released && !skid_valid;
+  assign ring_in_ready = ring_released && ring_running && !skid_valid;
   assign take = ring_in_valid && ring_in_ready;
   assign out_free = !ring_out_valid || ring_out_ready;
 
@@ -51,9 +54,11 @@ module isq_ring #(
   assign limit_legal = ring_in_data != 16'd0 && ring_in_data <= 16'(QUEUE_DEPTH);
   // The owned registers feed the word of the transfer to the core, so they take the ring reset from
   // ring_running, which changes only at edges of ring_clk, and change whole at an edge. A write is
-  // judged with it where ring_in_ready has ring_released; the two differ only at the first edge
-  // after an assertion, where a write that the sender sees refused may still be taken, and the
-  // reset clears it at the next edge.
+  // judged with ring_running alone, without ring_released, which falls at the assertion itself. The
+  // two differ at the first edge after an assertion, where the reset clears a write that the sender
+  // sees refused at the next edge, and at a release that ring_released resolves one edge after
+  // ring_running, where a write waiting at the port is applied one edge before the edge that takes
+  // it; the sender holds that packet unchanged until it is taken, so the value is the same.
   assign register_write = ring_in_valid && ring_running && !skid_valid && ring_in_write &&
                           ((limit_address && limit_legal) || spec_address);
 

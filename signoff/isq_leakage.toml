@@ -95,7 +95,7 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives e
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain; the assertion clears the synchronizer at once and reaches only registers that the reset clears and the outputs that it gates to 0, and the ring node takes the ring reset for its owned registers, source and request from a second synchronizer whose output changes only at edges of ring_clk (make reset-paths finds no path from either reset port to storage that it leaves uncleared)"
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own domain; the assertion clears the synchronizer at once and reaches only registers that the reset clears and the outputs that it gates to 0, and the ring node takes the ring reset for its owned registers, source and request from a second synchronizer whose output changes only at edges of ring_clk, with the ready of its input port rising only once both have released (make reset-paths finds no path from either reset port to storage that it leaves uncleared)"
 
 [[crossing]]
 scheme = "synchroniser"
