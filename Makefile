@@ -32,6 +32,7 @@ include leakage/checks.mk
 include tools/handoff.mk
 include tools/model_check.mk
 include tools/dft.mk
+include tools/ring_release.mk
 
 # function: design description, testbench, mutants and coverage on the RTL
 bench:
@@ -51,7 +52,7 @@ floorplan-check: pnr-check
 
 # what every landing runs
 ci: bench coverage mutants kit-update-cases leakage-measure-cases model-check-input-cases pnr-place equivalence-placed early \
-  floorplan-check reset-paths reset-paths-cases
+  floorplan-check reset-paths reset-paths-cases ring-release ring-release-cases
 
 equivalence-placed: $(PNR_DIR)/place.checked
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/3_place.v
@@ -77,6 +78,8 @@ own-checks: pnr-final
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory reset-paths NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory reset-paths-cases
+	$(MAKE) --no-print-directory ring-release
+	$(MAKE) --no-print-directory ring-release-cases
 
 # the same on the ECO's database, with the ECO's own limits
 eco-own-checks: eco
