@@ -2,9 +2,11 @@
 LEAKAGE_DIR     ?= build/leakage
 LEAKAGE_THREADS ?= 4
 
-# setup slack that every path keeps at SS, and the guard added to it in the stage's own timing, in ps
+# setup slack that every path keeps at SS, and the guard added to it in the stage's own timing, in ps. Sign-off
+# read 1.4 ps less than this timing at the recovery's worst path (an input whose reference register's clock
+# arrives 1.3 ps later in its timer, and 0.3 ps from its own extraction), so the guard is twice that.
 LEAKAGE_SETUP_FLOOR ?= 60
-LEAKAGE_SETUP_GUARD ?= 1
+LEAKAGE_SETUP_GUARD ?= 3
 
 # registers may change flavour, since sign-off's frozen clock tree counts no change of a sink's cell
 LEAKAGE_SWAP_REGISTERS ?= 1
