@@ -11,20 +11,28 @@ recovery stage. The LEF, the six Liberty models and the pin order are small
 text views and are committed in ``views/``; sign-off holds them equal to the
 views built in its own run.
 
+Changes in release 1.2.1
+------------------------
+
+``ring_in_ready`` now rises only once both synchronizers of ``ring_rst_n``
+have released, so a write that the ring node takes after a ring reset always
+takes effect. When the release falls within the recovery time of a
+synchronizer's first flop, the first take after the reset can come one
+``ring_clk`` edge later than edge 3 (interface specification, section Resets).
+The block was laid out again from the mended RTL through the flow, the
+kit-update ECO and the leakage recovery. Outline, pins, pin order and the LEF
+abstract are unchanged; the layout inside, the netlist, the parasitics and
+the six Liberty models are new, and so are the model check's figures (below).
+
 Changes in release 1.2
 ----------------------
 
-Two faults at the assertion of a reset were mended in the RTL, and the block
-was laid out again from it, through the flow, the kit-update ECO and the
-leakage recovery, each with mends of its own (runs/reset.rst). At the ports, ``disp_ready``, ``crd_count`` and
-``iss_valid`` are now 0 from the assertion of ``rst_n`` rather than from the
-next edge of ``clk``, so a group presented in the cycle of the assertion is
-not accepted. The ring node's transfers to the core take the ring reset from
-a second synchronizer whose output changes only at edges of ``ring_clk``, so a
-ring reset never hands the core a mix of old and new register bits. Outline,
-pins, pin order and the LEF abstract are unchanged; the layout inside, the
-netlist, the parasitics and the six Liberty models are new, and so are the
-model check's figures (below).
+``disp_ready``, ``crd_count`` and ``iss_valid`` are 0 from the assertion of
+``rst_n`` rather than from the next edge of ``clk``, so a group presented in
+the cycle of the assertion is not accepted. The ring node's transfers to the
+core take the ring reset from a second synchronizer whose output changes only
+at edges of ``ring_clk``, so a ring reset never hands the core a mix of old
+and new register bits.
 
 Changes in the timing models since release 1.1
 ----------------------------------------------
@@ -47,8 +55,8 @@ Changes since release 1.0.1
 
 Release 1.0.1 handed off the kit-update ECO's database. Since release 1.1 the
 block hands off the database of the leakage recovery, which differs from the
-ECO's only in the Vt flavour of standard cells, in release 1.2 10,321 of them:
-2,663 from SLVT to LVT, 1,220 from SLVT to RVT and 6,438 from LVT to RVT,
+ECO's only in the Vt flavour of standard cells, in release 1.2.1 12,936 of them:
+3,284 from SLVT to LVT, 1,741 from SLVT to RVT and 7,911 from LVT to RVT,
 each to another flavour of the same cell and drive. No instance, pin, wire or
 via moved, and the clock-tree buffers and clock gates kept their cells. In the
 GDS only the Vt marker layers of those cells changed (97 for SLVT, 98 for LVT;
@@ -201,20 +209,23 @@ paths the SDC bounds without clock latency: their checks in the models come
 from a model written with ideal clocks, so that a top with the same
 ``set_max_delay 1250 -ignore_clock_latency`` from those ports times them as
 the block does. They have no hold check. The setup check of ``rst_n`` is up
-to 12.0 ps tighter than the flat timing at SS in ``func``.
+to 14.0 ps tighter than the flat timing at SS in ``func``, beyond the 12.5 ps
+that the hand-off allows for pessimism, and safe for the top.
 
 ``disp_ready``, ``crd_count`` and ``iss_valid`` fall as soon as ``rst_n`` is
 asserted, through the clear of the core reset synchronizer's second flop. The
 models hold no arc for that fall, and the timer follows it only with preset
-and clear arcs turned on; so timed at SS, the 25 ports fall 558 to 716 ps
-after the assertion at the block's pins (runs/timing_model.rst).
+and clear arcs turned on; so timed at SS, the 25 ports fall 416 to 617 ps
+after the assertion at the block's pins, at least 109.8 ps (``iss_valid[3]``)
+inside the bound of ``set_max_delay 1250`` less the output delay
+(runs/timing_model.rst).
 
 Input loads. Each input's capacitance is its wire's and pins' together, up to
 22 fF on the long ``disp_imm`` wires. The low end of each pin's rise and fall
 capacitance range, which OpenSTA takes for early analysis, is set to the
 lumped load into which the SDC's driving cell (``BUFx4_ASAP7_75t_R``) is as
 early as into the routed net, so hold at the inputs is not optimistic. A
-stronger driver gets a few ps of optimism at hold (below).
+stronger driver gets up to 1.6 ps of optimism at hold (below).
 
 Input setup checks. The model's checks are read at the port's transition
 into that lumped load, while the flat timing drives the routed net; at the
@@ -222,14 +233,14 @@ long ``disp_`` wires the model's setup requirement came out later than the
 flat one. Each input's setup tables are raised by that difference as measured
 at the SDC's own driving cell and load, so the model's setup requirement
 equals the flat one there. With a weaker driver and a heavier load
-(``BUFx2_ASAP7_75t_R``, 30 fF) it is still up to 4.3 ps later than flat at
-the ``disp_`` wires and 6.0 ps at ``ring_in_data[1]`` at FF: a top whose
-drivers there are weaker than the SDC's keeps that setup margin at those
-inputs, or times them flat. With that driver the hold requirement of
-``ld_tag[5]`` at SS is 23.2 ps earlier in the model than flat while its hold
-slack agrees within 1.4 ps: the weak driver reaches the port 21.8 ps later
-into the routed net than into the model's lumped load, and the model counts
-that delay inside its check instead.
+(``BUFx2_ASAP7_75t_R``, 30 fF) it is still up to 4.6 ps later than flat at
+``fl_ckpt_id``, ``fl_rob_id``, ``ring_in_addr`` and ``ring_in_data`` at FF and
+2.4 ps at the ``disp_`` wires: a top whose drivers there are weaker than the
+SDC's keeps that setup margin at those inputs, or times them flat. With that
+driver the setup requirement of ``disp_flag_write[6]`` at TT is 13.1 ps later
+in the model than flat while its setup slack agrees within 1.0 ps: the weak
+driver reaches the port later into the routed net than into the model's lumped
+load, and the model counts that delay inside its check instead.
 
 Check against the flat timing. ``make model-check`` times each mode at each
 corner twice, flat (hand-off netlist, SPEF, standalone SDC) and through the
@@ -241,40 +252,38 @@ at most 12.5 ps (``func``) or 100 ps (``shift``) pessimistic.
 ===== ======== ====================================== ====================================== ======
 mode  boundary worst optimism (ps)                    worst pessimism (ps)                   beyond
 ===== ======== ====================================== ====================================== ======
-func  SDC      0.7, setup slack ``ring_out_valid``,   12.0, setup slack ``rst_n``, SS        0
-               SS
-func  weak     23.2, hold requirement ``ld_tag[5]``,  16.0, hold slack ``disp_imm[153]``,    140
-               SS                                     SS
-shift SDC      1.0, setup slack ``disp_imm[182]``, SS 16.0, setup slack ``rst_n``, SS        0
+func  SDC      0.74, setup slack ``ring_out_addr[0]``, 14.0, setup requirement ``rst_n``, SS  2
+               TT
+func  weak     13.1, setup requirement                13.3, hold slack ``disp_imm[36]``, SS  49
+               ``disp_flag_write[6]``, TT
+shift SDC      1.0, setup slack ``fl_rob_id[4]``, SS  12.0, setup requirement ``rst_n``      0
                                                       (within 100)
-shift weak     23.2, hold requirement ``ld_tag[5]``,  16.0, hold slack ``disp_imm[153]``,    376
-               SS                                     SS (within 100)
+shift weak     12.7, setup requirement                13.3, hold slack ``disp_imm[36]``, SS  44
+               ``disp_flag_write[6]``, TT             (within 100)
 ===== ======== ====================================== ====================================== ======
 
-Of 63,840 figures, 516 are beyond a bound, all at the weak boundary; they are
-listed in the project's pending rows with their causes, and ``make
-model-check`` lets exactly those pass, each up to its listed size. 377 are
-setup slacks at outputs at SS, 2.0 to 2.43 ps optimistic, and 30
-clock-to-outputs into 30 fF up to 2.1 ps optimistic, since the model's output
-tables hold no load between 11.52 and 46.08 fF; the others are the input
-figures above, the setup requirement of ``fl_rob_id[6]`` at TT (11.3 ps, its
-slack within 0.5 ps, as with ``ld_tag[5]``) and hold slacks at ``disp_imm`` up
-to 16.0 ps pessimistic. The figures come from ``make model-check`` on the
-build of commit 6737703 (runs/timing_model.rst).
+Of 63,840 figures, 95 are beyond a bound; they are listed in the project's
+pending rows with their causes, and ``make model-check`` lets exactly those
+pass, each up to its listed size. At the SDC's boundary the only two are
+``rst_n``'s setup requirement and slack in ``func`` at SS, 14.0 ps
+pessimistic. At the weak boundary, 36 are setup slacks at outputs at SS up to
+2.83 ps optimistic, 12 clock-to-outputs into 30 fF up to 2.2 ps optimistic
+and two late insertions of ``clk`` (2.09 ps), since the model's output tables
+hold no load between 11.52 and 46.08 fF; the others are the input figures
+above, hold slacks at ``disp_imm`` up to 13.3 ps pessimistic and ``rst_n``'s
+setup check 13.0 ps pessimistic. The figures come from ``make model-check`` on
+the build of commit 14257c3, whose layout release 1.2.1 keeps
+(runs/timing_model.rst).
 
-Hold. At the SDC's boundary the models' hold requirement at the 528 ``disp_``
-inputs is nowhere optimistic against the flat timing, and within 1.0 ps at the
-weak boundary; the worst hold at ``disp_`` at FF in ``func``,
-``disp_imm[155]``, is +4.79 ps flat in this check and +3.11 ps through the
-model. So a top whose drivers at
-``disp_`` are ``BUFx4_ASAP7_75t_R`` or weaker may time hold at the block's
+Hold. At the SDC's boundary the models' hold requirement at the ``disp_``
+inputs is nowhere optimistic against the flat timing, so a top whose drivers
+at ``disp_`` are ``BUFx4_ASAP7_75t_R`` or weaker may time hold at the block's
 inputs from the model. A stronger driver shields more of the input wires than
 the early capacitance assumes: with ``BUFx16f_ASAP7_75t_R`` and 10 fF, one run
-of the check gave hold slacks at ``disp_`` up to 2.41 ps optimistic at SS,
-1.41 ps at TT and within 1.1 ps at FF (runs/timing_model.rst). A top with
-drivers stronger than ``BUFx4_ASAP7_75t_R`` at ``disp_`` keeps 2.5 ps of hold
-margin at those inputs, or times hold there flat, with ``isq.v`` and
-``isq.spef`` in place of the model.
+of the check gave hold slacks at ``disp_`` up to 1.6 ps optimistic at SS,
+within the 2 ps bound (runs/timing_model.rst). A top with such drivers at
+``disp_`` keeps 2 ps of hold margin at those inputs, or times hold there
+flat, with ``isq.v`` and ``isq.spef`` in place of the model.
 
 Power
 -----
@@ -284,7 +293,7 @@ on M9 across the whole height. The core's grid joins them from above on M9.
 Static IR drop from the M9 pins down is 1.56% (10.9 mV) on VSS and 1.13% on
 VDD in the recovered design (1.56% and 1.13% in the ECO), an estimate because the
 SRAMs count at their specified power, within the specification's 3%. The
-recovery lowered the power on the workload at TT from 121.15 to 120.86 mW,
+recovery lowered the power on the workload at TT from 121.04 to 120.65 mW,
 most of which is the SRAMs' own. The drop of the core's grid above the M9 pins
 adds to it, so the core's grid may use at most the rest of the 3%, 1.44% of
 the supply on the worse rail.

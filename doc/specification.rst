@@ -808,10 +808,12 @@ Timing is taken as sign-off takes it: each mode at SS and at FF, one corner a
 session, on the kit update's raised-capacitance extraction, with 35 ps and
 8 ps of uncertainty, a 5% derate and the port budgets from the mean clock
 arrival. The 60 ps floor is the setup reserve of the frozen design, which
-keeps +90.2 ps at sign-off, of which the kit update spent 22.9 ps. It stays in
+keeps +88.4 ps at sign-off, of which the kit update spent 14.7 ps. It stays in
 place for two reasons. Both SRAM views
 are typical only, so every path through them is an estimate, and a later metal
-ECO needs room on the same paths.
+ECO needs room on the same paths. The stage keeps a guard of 3 ps above the
+floor in its own timing, because its timer and extraction have read up to
+1.4 ps more slack than sign-off's on the same path.
 
 Swaps from SLVT to LVT are made first, because each saves about five times
 what a swap from LVT to RVT saves. Within each step the cells with the largest

@@ -68,6 +68,14 @@ rel12-leak  6737703 sign-off     +60.8     0         +5.2     0          0     5
 rel12-mod   6737703 model check  n/a       n/a       n/a      n/a        n/a   516 beyond       ``signoff.rst``
 model-12    561f56b model check  n/a       n/a       n/a      n/a        n/a   513 beyond       ``timing_model.rst``
 model-12s   561f56b model check  n/a       n/a       n/a      n/a        n/a   24 beyond, x16f  ``timing_model.rst``
+ring-rel    daf5a9b simulation   n/a       n/a       n/a      n/a        n/a   3 of 3, bad fails ``reset.rst``
+flow-9      daf5a9b route, ECO   +78.7     n/a       not run  n/a        n/a   ECO +63.0        ``reset.rst``
+rec121-isq  daf5a9b sign-off     +88.4     0         +6.2     0          0     49,760 cells     ``signoff.rst``
+rec121-eco  daf5a9b sign-off     +73.8     0         +6.3     0          0     1 resized        ``signoff.rst``
+rec121-lk1  daf5a9b sign-off     +59.6     0         +7.0     0          0     FAIL, goal       ``leakage.rst``
+rec121-lk3  14257c3 sign-off     +64.8     0         +6.2     n/a        n/a   56.2% leakage    ``signoff.rst``
+model-121   14257c3 model check  n/a       n/a       n/a      n/a        n/a   95 beyond        ``timing_model.rst``
+model-121s  14257c3 model check  n/a       n/a       n/a      n/a        n/a   2 beyond, x16f   ``timing_model.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 model-11 and model-111 are ``make model-check`` on the build of 243d58a,
@@ -134,3 +142,14 @@ rel12-isq, rel12-eco and rel12-leak are the sign-off runs of release 1.2 with
 ``--record``, in a clean checkout of 561f56b brought to 6737703; rel12-isq ran
 before the ECO's mend, whose inputs of the frozen design are those of
 6737703, and rel12-mod is the model check among that checkout's own checks.
+
+ring-rel is ``make ring-release`` and ``make ring-release-cases`` on the
+mended RTL; on the RTL of 6737703 the run with ``u_ring_edge``'s first stage
+late fails. flow-9 is ``make pnr-final`` and ``make eco`` on the mended
+netlist, timed as flow-1 to flow-8. rec121-isq, rec121-eco and rec121-lk1
+are whole sign-off runs with ``--record`` on that build, the last of the
+recovery with a 1 ps guard, which failed its setup goal; rec121-lk3 is the
+recovery with the 3 ps guard, the checks that give the recorded figures run
+with ``--record``. model-121 and model-121s are ``make model-check`` on the
+build of 14257c3, at the two boundaries of the check and at ``BUFx16f`` with
+10 fF.

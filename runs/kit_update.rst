@@ -7,6 +7,33 @@ capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The ECO carries the
 signed-off database through it without a change to the RTL or to the frozen
 design's scripts.
 
+Release 1.2.1
+-------------
+
+The ECO of release 1.2.1 ran on the frozen layout of the RTL with the ring
+release mend (runs/reset.rst), with the scripts and kit files of release 1.2.
+All 377 banned instances became the xp5 cell of their own Vt, and no buffer
+was added for a replacement:
+
+=========== ===== ===== ===== =====
+cell        LVT   RVT   SLVT  total
+=========== ===== ===== ===== =====
+AOI21x1     20    12    42    74
+OAI21x1     12    122   31    165
+XNOR2x1     64    7     15    86
+XOR2x1      23    9     20    52
+=========== ===== ===== ===== =====
+
+Beyond the replacements the repair resized one cell (0.00% of 61,767, ``make
+eco-check``); none was added, removed or moved. The ECO's own timing, with
+both corners and the flow's SDC::
+
+    eco start: slow.max 71.8, slow.min 18.7, fast.max 289.7, fast.min 7.1 ps
+    eco final: slow.max 63.0, slow.min 18.4, fast.max 283.7, fast.min 7.1 ps
+
+The leakage recovery reads +68.0 ps of setup at SS at its start, and sign-off
++73.8 ps (``signoff.rst``).
+
 Release 1.2
 -----------
 

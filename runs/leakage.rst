@@ -9,6 +9,41 @@ a higher Vt of the same cell and drive wherever every path keeps 60 ps of
 setup slack at SS. It cut the standard cells' leakage at SS by 59.8%, from
 749.2 to 301.4 uW, with no cell, pin, wire or via moved.
 
+Release 1.2.1
+-------------
+
+On the ECO of release 1.2.1 (11.1% SLVT) the stage started at +68.0 ps of
+setup at SS. With the guard of 1 ps it swapped 12,828 instances and ended at
++61.0 ps in its own timing, but sign-off read +59.63 ps and failed its goal of
+60 ps::
+
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail setup_slack_ns: 0.05963 (at least 0.06)
+
+The path runs from ``fl_rob_id[2]`` to ``u_wakeup.g_port[2].flag_valid[1]``.
+Timed by the stage's own session on sign-off's SS parasitics it has +60.72 ps,
+against +62.14 ps on the ECO's extraction: 0.3 ps of the difference is the
+extraction, and the rest is the clock arrival at the register that the
+``fl_`` input delay refers to, which sign-off's timer puts 1.3 ps later (358.5
+against 357.2 ps). On the layouts of 1.1 and 1.2 sign-off had read 0.4 and
+0.8 ps more than the stage. The guard is now 3 ps, about twice the
+disagreement, so every batch keeps 63 ps in the stage's timing.
+
+With the guard of 3 ps the stage swapped 12,936 instances, 1,741 from SLVT to
+RVT, 3,284 from SLVT to LVT and 7,911 from LVT to RVT, with the worst setup at
++63.0 ps (257 s on four threads). ``make leakage-measure``::
+
+    split        cells    SS uW     SS %   TT uW     TT %   FF uW     FF %
+    SLVT        -5,025  -386.12  -75.44%  -63.18  -75.13%  -40.42  -74.96%
+    LVT         -4,627   -61.23  -37.40%   -6.23  -37.19%   -3.37  -37.08%
+    RVT         +9,652   +17.89  +20.09%   +1.30  +20.10%   +0.87  +20.35%
+    total           +0  -429.46  -56.17%  -68.10  -63.45%  -42.91  -63.81%
+    PASS standard-cell leakage: recovered 335.10 uW against eco 764.55 uW at SS, saving 56.17% (bar 40%)
+
+That is 55.3% below release 1.0.1's ECO (749.2 uW), with the SLVT share at
+2.8%. With the guard of 1 ps the saving had been 56.48% (332.72 uW). The
+figures below are those of release 1.1.
+
 Release 1.2
 -----------
 

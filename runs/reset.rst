@@ -166,3 +166,73 @@ and the leakage recovery, whose start lies within its 1 ps guard, keeps the
 60 ps floor alone (runs/leakage.rst). It swapped 10,321 instances (1,220 SLVT
 to RVT, 2,663 SLVT to LVT and 6,438 LVT to RVT), with the worst setup at
 +60.0 ps.
+
+Ring release through two synchronizers
+--------------------------------------
+
+The mend above released ``ring_rst_n`` through two synchronizers of the ring
+domain: ``u_ring_reset`` drove ``ring_in_ready`` and ``u_ring_edge`` drove
+``ring_running``. Two first stages that sample one asynchronous release can
+resolve it at different edges of ``ring_clk``. With ``u_ring_edge``'s stage one
+edge late, ready was 1 after edge 2 while ``ring_running`` was still 0, so a
+write waiting at ``ring_in`` was taken at edge 3 and dropped, since the owned
+registers were still held at their defaults. A read then returned the default
+of 17, and the core ran on it. A simulation without delays releases both
+stages at the same edge and cannot show this.
+
+``ring_in_ready`` is now formed from both synchronizers (``ring_released &&
+ring_running && !skid_valid``). The assertion still drops it at once through
+``ring_released``, and the release raises it with the later of the two. The
+owned registers' write keeps ``ring_running`` alone, so the assertion reaches
+no uncleared register (``make reset-paths``: no path on the synthesized
+netlist). Where ``u_ring_reset``'s stage is the late one, a write waiting at the
+port is applied at the edge before its take, with the value that the sender
+holds until then. The core domain releases ``rst_n`` through one synchronizer,
+and its ports and logic take the release from it alone.
+
+``make ring-release`` (``tests/ring_release/ring_release_tb.sv``) holds a write
+at ``ring_in`` through a power-up and through a ring reset alone, reads the
+register back and checks the core's copy eight ring periods after the take.
+``tests/cases/ring_release_late_reset.patch`` and
+``ring_release_late_edge.patch`` make one first stage take the release one
+edge late. On the RTL before the mend (3567b82's parent) and after it:
+
+============== ======================================== ========================================
+run            before                                   after (3567b82)
+============== ======================================== ========================================
+nominal        PASS, taken at edge 3                    PASS, taken at edge 3
+late_reset     PASS, taken at edge 4                    PASS, taken at edge 4
+late_edge      FAIL: taken at edge 3, read of 0x40      PASS, taken at edge 4
+               returned 17, not 4; after the ring
+               reset alone 17, not 7
+============== ======================================== ========================================
+
+``make ring-release-cases`` puts the old ready back with ``u_ring_edge`` late
+(``ring_release_one_synchronizer.patch``) and requires the run to fail on the
+lost write, which it does. The locked testbench (16 of 16), coverage (3 of 3)
+and mutants (29 of 30 and 20 of 20, the same survivor) pass on the mended RTL.
+
+The mended netlist was laid out again with the flow, the ECO and the
+leakage recovery of release 1.2 (build of commit 14257c3). The flow and the
+ECO needed no mend. The leakage recovery's guard above its 60 ps floor was
+raised from 1 to 3 ps, since sign-off read 1.4 ps less than the stage on its
+worst path (runs/leakage.rst):
+
+================== ========================= =========================
+figure             release 1.2 (6737703)     ring release mend
+================== ========================= =========================
+frozen final       +61.7 ps                  +78.7 ps
+ECO final          +47.9 ps                  +63.0 ps
+leakage start      +60.2 ps                  +68.0 ps
+leakage final      +60.0 ps, 10,321 swaps    +63.0 ps, 12,936 swaps
+================== ========================= =========================
+
+The first two rows are the flow's and the ECO's own timing (both corners, the
+flow's SDC with 25 ps more uncertainty at the 68 clock gates behind ``ld_``
+and ``fl_``), the last two the leakage recovery's (the ``func`` SDC at SS).
+``make reset-paths`` finds no path on the synthesized netlist and on the final
+netlist of each level.
+
+Not covered: the patches model a first stage that resolves late by exactly one
+edge. Metastability that lasts into the second stage is left to the
+synchronizers' settling time of a whole ring period.

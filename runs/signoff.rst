@@ -7,6 +7,48 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release 1.2.1: record runs on the build of 14257c3
+--------------------------------------------------
+
+Before the release run, each level was signed off with ``signoff run
+signoff/LEVEL.toml -j 10 --record`` on the build of the working checkout,
+whose flow inputs are those of the named commits, to write the figures that
+the release bars compare. On the build of daf5a9b the frozen design and the
+ECO passed; the leakage recovery, whose stage kept a 1 ps guard, failed one
+goal::
+
+    SIGNOFF PASS isq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL isq_leakage (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+            fail setup_slack_ns: 0.05963 (at least 0.06)
+
+With the guard at 3 ps (14257c3, runs/leakage.rst) the frozen design and the
+ECO are unchanged. The recovery was rebuilt with its views, its own checks
+passed, and ``--only bench,size,placement,routing,power,slack,electrical,goals,rebuilt,frozen
+--record`` renewed its figures; the figures of the checks left out (the
+timing audit's counts of endpoints and exceptions) depend on the netlist and
+the constraints alone, which the swaps do not change. Every check run passed,
+``goals`` 11 of 11 and ``rebuilt`` 8 of 8.
+
+=============================== =============== =============== ===============
+figure                          ``isq``         ``isq_eco``     ``isq_leakage``
+=============================== =============== =============== ===============
+setup, SS                       +88.4 ps        +73.8 ps        +64.8 ps
+hold, FF                        +6.2 ps         +6.3 ps         +6.2 ps
+setup, ``shift``, SS            +5.28 ns        +5.27 ns        +5.27 ns
+IR drop, VSS                    1.56%           1.56%           not run
+power, TT, workload             120.75 mW       121.04 mW       120.65 mW
+utilization                     56.66%          56.57%          56.57%
+drc stock-rule markers          36,448          36,485          not run
+=============================== =============== =============== ===============
+
+The worst setup path at SS runs from ``fl_rob_id[3]`` to
+``u_wakeup.g_port[2].dst_valid[0]`` on the frozen design and the ECO, and
+from ``fl_rob_id[6]`` to ``u_dispatch.history_valid[1][0]`` on the recovered
+design. The worst hold at FF is ``d2_imm[5]`` into a payload SRAM's write
+data on the frozen design and ``disp_imm[60]`` into ``d1_imm`` on the other
+two.
+
 Release 1.2: clean checkout of 561f56b, brought to 6737703
 ----------------------------------------------------------
 

@@ -15,6 +15,68 @@ no figure more than 2 ps optimistic, none more than 10 ps or 1% of the mode's
 period pessimistic, the larger, which is 12.5 ps in ``func`` (1.25 ns) and
 100 ps in ``shift`` (10 ns).
 
+Models of release 1.2.1
+-----------------------
+
+The ring release mend (runs/reset.rst) was laid out anew, so its models and
+their check are new too. ``make model-check`` on the build of commit 14257c3,
+whose flow inputs release 1.2.1 keeps, gave 95 figures beyond a bound:
+
+===== ====== ======== ================================== ================================ ======
+mode  corner boundary worst optimism                     worst pessimism                  beyond
+===== ====== ======== ================================== ================================ ======
+func  FF     SDC      0.7 insertion (early) clk          6.3 setup slack disp_imm[36]     0
+func  FF     weak     4.2 setup req. fl_ckpt_id[3]       11.9 hold slack disp_imm[36]     6
+func  SS     SDC      0.5 insertion (early) clk          14.0 setup req. rst_n            2
+func  SS     weak     2.2 setup slack crd_count[5]       13.3 hold slack disp_imm[36]     41
+func  TT     SDC      0.7 setup slack ring_out_addr[0]   11.0 setup req. rst_n            0
+func  TT     weak     13.1 setup req. disp_flag_write[6] 13.1 hold slack disp_imm[36]     2
+shift FF     SDC      0.9 setup req. disp_opcode[16]     6.0 setup slack disp_imm[30]     0
+shift FF     weak     4.6 setup req. fl_ckpt_id[4]       11.9 hold slack disp_imm[36]     12
+shift SS     SDC      1.0 setup slack fl_rob_id[4]       12.0 setup req. rst_n            0
+shift SS     weak     2.8 setup slack crd_count[5]       13.3 hold slack disp_imm[36]     30
+shift TT     SDC      0.9 setup req. disp_flag_write[1]  11.0 setup req. rst_n            0
+shift TT     weak     12.7 setup req. disp_flag_write[6] 13.1 hold slack disp_imm[36]     2
+===== ====== ======== ================================== ================================ ======
+
+At the SDC's own boundary two figures are beyond a bound: ``rst_n``'s setup
+requirement and slack in ``func`` at SS, 14.0 ps pessimistic against the
+12.5 ps bound (12.0 ps on the layout of release 1.2, 16.0 ps on that of
+1.1.1), for the cause given under item 2 below. At the weak boundary: 36 setup
+slacks at outputs at SS up to 2.83 ps optimistic (``crd_count``, the ``iss_``
+outputs, ``ring_out_addr``, ``ring_out_data``, ``ring_out_valid``,
+``scan_out``), 12 clock-to-outputs up to 2.2 ps and two late insertions of
+``clk`` (2.09 ps), from the output tables' missing load points; 19 input setup
+requirements up to 4.6 ps optimistic (``fl_ckpt_id``, ``fl_rob_id``,
+``ring_in_addr``, ``ring_in_data`` at FF, ``disp_`` up to 2.4 ps); the setup
+requirement of ``disp_flag_write[6]`` at TT, 13.1 ps optimistic in ``func`` and
+12.7 ps in ``shift`` while its setup slack agrees within 1.0 ps, the class that
+``fl_rob_id[6]`` and ``ld_tag[5]`` held on the layout of 1.2; two hold slacks at
+``disp_imm`` up to 13.3 ps pessimistic; and ``rst_n``'s two at 13.0 ps. The
+``timing_model`` rows of signoff/pending and
+``flow/handoff/model_check_listed.csv`` list each class at its size, and the
+check ends::
+
+    model check: 12 runs, 95 figures beyond a bound, 95 of them listed in signoff/pending, 0 not listed: PASS
+
+On the build of commit daf5a9b, whose leakage recovery kept a 1 ps guard
+(runs/leakage.rst), and with the list of release 1.2, the check ended in
+``FAIL`` with 96 figures beyond a bound and 57 of them not listed, the two of
+``rst_n`` at the SDC's boundary among them.
+
+The run at a third boundary (``BUFx16f_ASAP7_75t_R``, 10 fF; section A
+stronger driver) on the same build gave two figures beyond a bound, ``rst_n``'s
+setup requirement and slack in ``func`` at SS, 15.0 ps pessimistic. Hold slack
+at ``disp_`` is at most 1.6 ps optimistic there (``disp_imm[33]``, SS), within
+the bound.
+
+Timed with preset and clear arcs (OpenSTA, the hand-off netlist and SPEF,
+SS Liberty, the ``func`` SDC, propagated clocks), ``disp_ready``,
+``crd_count`` and ``iss_valid`` fall 416.4 to 617.0 ps after the assertion of
+``rst_n`` at the block's pin, the SDC's driving cell included, within the
+bound of ``set_max_delay 1250`` less each port's output delay with at least
+109.8 ps (``iss_valid[3]``) to spare.
+
 Models of the mended design
 ---------------------------
 
@@ -335,9 +397,9 @@ The untimed ports are held by case analysis in both modes (``scan_en``,
 What failed or went unchecked
 -----------------------------
 
-- 163 figures lie beyond a bound, all at the weak boundary but the four of
-  ``rst_n`` at the SDC's; they are the ``timing_model`` rows of
-  signoff/pending. ``make model-check`` passes them only as listed misses
+- On the layout of release 1.2.1, 95 figures lie beyond a bound, all at the
+  weak boundary but the two of ``rst_n`` at the SDC's; they are the
+  ``timing_model`` rows of signoff/pending. ``make model-check`` passes them only as listed misses
   within the limits of ``flow/handoff/model_check_listed.csv``, and fails on
   any other; its summary and ``tests/cases/model_check_bad_inputs.py`` (12
   cases, four of them on the list) show both ways.
@@ -350,8 +412,9 @@ What failed or went unchecked
 - The check runs two boundaries. A driver stronger than
   ``BUFx4_ASAP7_75t_R`` shields more of an input's wire than the early
   capacitance, matched to ``BUFx4_ASAP7_75t_R``, allows for. One run at a
-  third boundary measured it (below); it is not part of ``make model-check``,
-  and its misses are the row ``timing_model:strong_driver_hold``.
+  third boundary measured it (below); it is not part of ``make model-check``.
+  On the layout of release 1.2.1 its only misses are those of ``rst_n``, in
+  the row ``timing_model:reset_check``.
 - The flat side of the check is laypnr's timer on the hand-off netlist and
   SPEF, not sign-off's timing; its worst hold at FF (+6.47 ps) differs from
   sign-off's (+6.8 ps).

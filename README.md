@@ -15,7 +15,7 @@ threshold voltage. The last is what core integration receives.
 
 ![Routed layout of the design](runs/layout.png)
 
-Routed layout of the leakage recovery, built at commit 6737703 by
+Routed layout of the leakage recovery of release 1.2.1, built by
 `make readme-picture PNR_DIR=build/leakage README_STAGE=final` (core 172.8 x 108.0 um):
 the rename strip and the checkpoint SRAM at the top, the four queue columns,
 the row of 16 payload SRAMs and the issue registers along the south edge.
@@ -30,8 +30,10 @@ start at the default limits. Two faults at the assertion of a reset changed it
 again, at commits 67b2043 and 2a09c48 (runs/reset.rst): `disp_ready`,
 `crd_count` and `iss_valid` are 0 from the assertion of `rst_n`, and the ring
 node's owned registers, source word and request take the ring reset from a
-second synchronizer whose output changes only at edges of `ring_clk`. The
-outline is fixed
+second synchronizer whose output changes only at edges of `ring_clk`. At
+commit 3567b82 the ready of the ring input port was made to rise only once
+both synchronizers of the ring reset have released, since their first stages
+can resolve a release one edge apart (runs/reset.rst). The outline is fixed
 from the frozen netlist (7,239.8 um2 of cells and 1,696.0 um2 of macros at 48%
 and 1.6:1): die 177.120 x 112.320 um, core 172.800 x 108.000 um
 (18,662.4 um2, 400 rows of 3,200 sites), set in `flow/config.mk`.
@@ -47,37 +49,22 @@ A release is named by its commit on the main branch; no git tag marks it.
 | 1.1 | bcf8f5c | Leakage recovery on the ECO's database, signed off as a third level (`isq_leakage`): 11,303 cells swapped to a higher Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower, every path with at least 60 ps of setup at SS; the hand-off views come from it. Its figures come from the clean-checkout `make signoff` with the release bars at bcf8f5c, on all three levels. |
 | 1.1.1 | ac00f5c | Timing models for `func` and `shift` at SS, TT and FF, with the reset checks, the early input loads and the input setup checks corrected, and a check of the models against the flat timing of the layout (`make model-check`). 163 of 63,840 figures of the check are beyond its bounds, all but four at a weaker boundary than the SDC's; they are listed, and the check lets exactly those pass up to their listed sizes. The layouts are those of 1.1, byte for byte in their DEFs. Its figures come from the clean-checkout `make signoff` with the release bars at ac00f5c, on all three levels, the model check included. |
 | 1.2 | 6737703 | Two faults at the assertion of a reset mended (runs/reset.rst): `disp_ready`, `crd_count` and `iss_valid` are 0 from the assertion of `rst_n`, and the ring node's owned registers, source word and request take the ring reset from a second synchronizer whose output changes only at edges of `ring_clk`; `make reset-paths` finds no path from a reset's assertion to storage that it leaves uncleared. The design was laid out again, with mends of the flow, of the ECO and of the leakage recovery (runs/reset.rst), and the views rebuilt; outline, pins, pin order and LEF are unchanged. Its figures come from a clean checkout of 561f56b, built and brought to 6737703 in place, and sign-off runs with `--record`, without the release bars. |
+| 1.2.1 | this commit | `ring_in_ready` rises only once both synchronizers of `ring_rst_n` have released, so a write that the ring node takes after a ring reset takes effect whichever edge each first stage resolves the release at (runs/reset.rst); `make ring-release` simulates each first stage late in turn, and fails on the RTL of 1.2. The design was laid out again with the flow and ECO of 1.2 and with the leakage recovery's guard above its floor raised from 1 to 3 ps, and the views rebuilt; outline, pins, pin order and LEF are unchanged. Its figures come from sign-off runs with `--record` on the build of 14257c3; the clean-checkout `make signoff` with the release bars follows. |
 
 ## Targets and results
 
-The frozen design, the kit-update ECO and the leakage recovery are signed
-off (release 1.2). The timing models of `func` and `shift` are built from
-the recovered database and checked against its flat timing; at the SDC's
-boundary every figure is within the check's bounds, and at a weaker one
-516 are not, which are listed. One `make signoff` in a clean checkout of
-commit 561f56b, with an empty `build/`, rebuilt the layout, the ECO, the
-leakage recovery and the hand-off views and ran the project's own checks on
-all three levels. Its sign-off runs had combined `--release` with
-`--record`, which the sign-off refuses, so each level was signed off in the
-same checkout with `--record` alone. The ECO then failed its frozen
-placement, since its repair had moved a widened cell; with the ECO's and the
-leakage recovery's mends the checkout was brought to commit 6737703 (release
-1.2), make rebuilt those two levels and the views, their own checks passed
-again, the model check among them, and all three levels ended in SIGNOFF
-PASS: the frozen design (`isq`, 28 checks), the kit-update ECO
-(`isq_eco`, 29 checks) and the leakage recovery (`isq_leakage`,
-30 checks) (runs/signoff.rst). Those runs wrote runs/signoff.csv, so their `record`
-check had nothing to compare, and the release bars were not applied. Sign-off's
-drc runs the flow's deck on 44 of the 216 windows of each layout in a run,
-and passed with the markers of the rules that stock blocks also break counted
-and not judged. The seeded runs of its drc (runs/drc.rst) were on the
-layouts of earlier releases.
+The frozen design and the kit-update ECO of release 1.2.1 are signed off
+with `--record` on the build of commit 14257c3 (SIGNOFF PASS, 28 and 29
+checks), and so was the leakage recovery with its guard of 1 ps, but for its
+60 ps setup goal (+59.63 ps); with the guard of 3 ps its figures come from a
+run of the checks that give them, with `--record` (runs/signoff.rst). The
+clean-checkout `make signoff` of this commit with the release bars is the
+release run. The timing models are checked against the flat timing, and 95
+figures are beyond the check's bounds, which are listed.
 
 The table gives each target for the frozen design (`isq`), the kit-update ECO
 (`isq_eco`) and the leakage recovery (`isq_leakage`) against the measured
-figure. Unless a row names another run, the figures come from those sign-off
-runs, which runs/signoff.csv holds, and from the own checks of that
-checkout. Both SRAM views are typical only, so timing, power
+figure. Unless a row names another run, the figures come from those sign-off runs, which runs/signoff.csv holds, and from the own checks of that build. Both SRAM views are typical only, so timing, power
 and drop figures that touch them are estimates.
 
 | target | limit | frozen design | kit-update ECO | leakage recovery |
@@ -86,31 +73,32 @@ and drop figures that touch them are estimates.
 | dispatch to issue, ready operands | at most 8 cycles | 6 | same RTL | same RTL |
 | single-cycle producer to dependant | 1 cycle | 1 | same RTL | same RTL |
 | ports that complete a transfer in a core reset | 0 from the assertion | `disp_ready`, `crd_count`, `iss_valid` 0 right after every assertion (bench 16 of 16) | same RTL | same RTL |
-| paths from a reset's assertion to storage it leaves uncleared | none | none (`make reset-paths`, 22 before the mend) | none | none |
-| cells, planned size | about 50,000 | 49,546 at QUEUE_DEPTH 17 (size check) | same netlist | same netlist |
-| setup, SS, 1.25 ns | slack at least 0 | +90.2 ps | +67.3 ps | +60.8 ps |
-| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +90.2 ps (every path) | +67.3 ps (raised capacitance, every path) | +60.8 ps (raised capacitance, every path) |
-| setup, shift mode, 10 ns | slack at least 0 | +5.33 ns | +5.33 ns | +5.33 ns |
-| hold, FF | slack at least 0 | +3.4 ps | +4.5 ps | +5.2 ps |
-| uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) | met (sdc 21 of 21) |
+| ring write waiting through a ring reset, either first stage late | takes effect | read returns the value written, core copy follows, first take at edge 3, or 4 with a stage late (`make ring-release` 3 of 3; the RTL of 1.2 fails with its edge stage late) | same RTL | same RTL |
+| paths from a reset's assertion to storage it leaves uncleared | none | none (`make reset-paths`) | none | none |
+| cells, planned size | about 50,000 | 49,760 at QUEUE_DEPTH 17 (size check) | same netlist | same netlist |
+| setup, SS, 1.25 ns | slack at least 0 | +88.4 ps | +73.8 ps | +64.8 ps |
+| setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +88.4 ps (every path) | +73.8 ps (raised capacitance, every path) | +64.8 ps (raised capacitance, every path) |
+| setup, shift mode, 10 ns | slack at least 0 | +5.28 ns | +5.27 ns | +5.27 ns |
+| hold, FF | slack at least 0 | +6.2 ps | +6.3 ps | +6.2 ps |
+| uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) | met at the 1 ps guard (sdc 21 of 21) |
 | outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) | unchanged (frozen outline) |
-| starting utilization | 48% | 48.16% at the start, 57.14% final | 57.05% final | 57.05% final (no cell added) |
+| starting utilization | 48% | 48.07% at the start, 56.66% final | 56.57% final | 56.57% final (no cell added) |
 | aspect ratio | 1.6:1 | 1.600 (core) | unchanged | unchanged |
-| SLVT share of instances | at most 25% | 9.1% | 9.0% | 2.7% |
-| clock skew and insertion, `clk`, SS | | 55.2 ps, insertion 269.3 to 324.4 ps | 56.0 ps, insertion 273.5 to 329.5 ps | 56.0 ps, insertion 273.5 to 329.5 ps (tree unchanged) |
-| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
-| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass | no wire changed, drc and lvs pass |
+| SLVT share of instances | at most 25% | 11.1% | 11.1% | 2.8% |
+| clock skew and insertion, `clk`, SS | | 47.4 ps, insertion 303.0 to 350.4 ps | 48.1 ps, insertion 308.3 to 356.4 ps | 48.1 ps, insertion 308.3 to 356.4 ps (tree unchanged) |
+| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% | passed at the 1 ps guard |
+| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass | no wire changed, drc and lvs passed at the 1 ps guard |
 | sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged | the same | the same |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL | same RTL |
 | scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 103, all flush | same chains, all flush | same chains, all flush |
 | no unknown output after reset | none | 0 of 945 samples | same RTL | same RTL |
-| banned instances | none | 384 before the ECO | 0 (381 replaced by xp5 cells, 3 by x2) | 0, none brought back in any Vt |
-| changed instances beyond replacements | at most 5% | | 0.02% (15 of 63,070 resized, none moved); all changes 0.65% | only Vt swaps: 10,321 of 61,393, none added, removed or moved, 0 nets rerouted |
+| banned instances | none | 377 before the ECO | 0 (all 377 replaced by the xp5 cell of their Vt) | 0, none brought back in any Vt |
+| changed instances beyond replacements | at most 5% | | 0.00% (1 of 61,767 resized, none moved); all changes 0.63% | only Vt swaps: 12,936 of 60,090 logic instances, none added, removed or moved, 0 nets rerouted |
 | macros and pins moved | none | | none (frozen pins, pin order, placement) | none (frozen pins, pin order, placement, every routing and via layer) |
 | hand-off views | equal to the rebuilt ones | | | LEF and pin order unchanged, 6 Liberty (`func`, `shift` at SS, TT, FF), all equal to the rebuilt ones (`rebuilt` 8 of 8) |
-| timing models against flat timing | at most 2 ps optimistic, 10 ps or 1% of the period pessimistic | | | met at the SDC's boundary; not met at a weaker one (`BUFx2`, 30 fF), listed: 516 of 63,840 figures beyond, up to 23.2 ps optimistic in two requirements whose slacks agree within 1.4 ps (`ld_tag[5]`, `fl_rob_id[6]`), up to 6.0 ps in the others, and up to 16.0 ps pessimistic (`make model-check` in that checkout, runs/timing_model.rst) |
-| standard-cell leakage, SS | at least 40% below 1.0.1 | | 705.7 uW | 345.3 uW, 51.1% below this ECO and 53.9% below 1.0.1's 749.2 uW (TT 58.6%, FF 59.0% below this ECO) |
-| power, TT, workload | | 120.86 mW | 121.15 mW | 120.86 mW |
+| timing models against flat timing | at most 2 ps optimistic, 10 ps or 1% of the period pessimistic | | | not met, listed: 95 of 63,840 figures beyond. At the SDC's boundary two, `rst_n`'s setup check in `func` at SS 14.0 ps pessimistic; at a weaker one (`BUFx2`, 30 fF) up to 13.1 ps optimistic in one requirement whose slack agrees within 1.0 ps (`disp_flag_write[6]`), up to 4.6 ps in the others, and up to 13.3 ps pessimistic (`make model-check`, runs/timing_model.rst) |
+| standard-cell leakage, SS | at least 40% below 1.0.1 | | 764.6 uW | 335.1 uW, 56.2% below this ECO and 55.3% below 1.0.1's 749.2 uW (TT 63.5%, FF 63.8% below this ECO) |
+| power, TT, workload | | 120.75 mW | 121.04 mW | 120.65 mW |
 
 Runs and their records are in [runs/](runs/README.rst): the sign-off runs in
 runs/signoff.rst, the ECO in runs/kit_update.rst, the leakage recovery in
@@ -133,23 +121,31 @@ Closed:
   synchronizer whose output changes only at edges of `ring_clk`, and `make
   reset-paths` finds no path from either reset's assertion to storage that it
   leaves uncleared, on the synthesized netlist and on the final netlist of
-  each level (22 such paths before the mend; its bad input fails on them).
+  each level (its bad input fails on 22 such paths).
+- Ring reset release: `ring_in_ready` rises with the later of the ring
+  domain's two reset synchronizers, so a write waiting at `ring_in` through
+  a ring reset takes effect whichever edge each first stage resolves the
+  release at; `make ring-release` runs it with each first stage one edge late
+  in turn and passes, and its bad input (the ready of release 1.2) fails on
+  the lost write.
 - Self-checking testbench with a cycle reference model, twelve runs, with
   directed cases for every finding of both reviews and for tags reused at
   once after a flush (a micro-op on `iss_` in the flush cycle, and a removed
   load); coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20.
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, power grid, scan swap and stitch, clock tree, routing, fill and GDS.
-- Sign-off of all three levels of release 1.2: SIGNOFF PASS in a clean
-  checkout of 561f56b brought to 6737703, each level with `--record`
-  (runs/signoff.rst).
+- Sign-off of release 1.2.1: SIGNOFF PASS of the frozen design and the
+  ECO with `--record` on the build of 14257c3; the leakage recovery's checks
+  that give the recorded figures pass there, and its whole run passed all but
+  the setup goal at the 1 ps guard (runs/signoff.rst).
 - Kit-update ECO: the banned cells and the raised capacitance derived from the
-  installed kit, all 384 banned instances replaced, 15 cells resized and none
+  installed kit, all 377 banned instances replaced, one cell resized and none
   moved beyond them, no macro or pin moved (runs/kit_update.rst).
-- Leakage recovery on the ECO's database: 10,321 cells swapped to a higher
-  Vt of the same cell and drive, standard-cell leakage at SS 51.1% lower
-  (705.7 to 345.3 uW), every path with at least 60 ps of setup at SS, no
-  cell, wire or via moved (runs/leakage.rst).
+- Leakage recovery on the ECO's database: 12,936 cells swapped to a higher
+  Vt of the same cell and drive, standard-cell leakage at SS 56.2% lower
+  (764.6 to 335.1 uW), every path with at least 60 ps of setup at SS in
+  sign-off (+63.0 ps in the stage's timing, whose guard is 3 ps), no cell,
+  wire or via moved (runs/leakage.rst).
 - Hand-off views built from the recovered database; LEF and pin order
   unchanged, Liberty models for `func` and `shift` at SS, TT and FF, equal
   to those rebuilt in the sign-off run. The models' check against the flat
@@ -161,14 +157,12 @@ Closed:
   check and the leakage measurement.
 
 Open:
-- Release bars: the sign-off runs of release 1.2 wrote runs/signoff.csv with
-  `--record`, which the sign-off will not combine with `--release`, and no
-  run with the release bars followed. Its `record` check had nothing to
-  compare in those runs.
-- The leakage recovery of release 1.2 ends at +60.0 ps in its own timing,
-  on the floor (+60.8 ps in sign-off's). Its start, the ECO's database, has
-  +60.2 ps there, within the stage's 1 ps guard, so the stage keeps the floor
-  alone (runs/leakage.rst).
+- Release bars: the clean-checkout `make signoff` of release 1.2.1 with
+  the release bars had not run at this commit.
+- The leakage recovery's timing and sign-off's disagree by up to 1.4 ps on
+  its worst paths (sign-off lower on the layout of 1.2.1, higher on those of
+  1.1 and 1.2), which the stage's 3 ps guard covers; the two timers are not
+  reconciled (runs/leakage.rst).
 - Leakage recovery: on release 1.1's build, most SLVT and LVT cells left sat
   on the flag and source wakeup loop within 10 ps of the 60 ps floor, which
   keeps them. The stage's check of each swap on its own paths misses a swap
@@ -179,9 +173,9 @@ Open:
   (59.94% against 59.77%) and was not adopted for 1.1 (runs/leakage.rst).
 - The ECO times both corners in one session with the flow's SDC, which
   carries 25 ps more clock uncertainty at the 68 clock gates behind `ld_`
-  and `fl_`, so its own figures differ from sign-off's: +47.9 ps of setup
-  at SS in its timing, +60.2 ps in the leakage recovery's (the `func` SDC at
-  SS alone) and +67.3 ps in sign-off's, which extracts the layout itself.
+  and `fl_`, so its own figures differ from sign-off's: +63.0 ps of setup
+  at SS in its timing, +68.0 ps in the leakage recovery's (the `func` SDC at
+  SS alone) and +73.8 ps in sign-off's, which extracts the layout itself.
 - `make reset-paths` finds structural paths only. It says nothing of
   metastability at an assertion, and it does not follow a register that a
   reset clears into the data of one that it leaves uncleared; the ring
@@ -189,7 +183,7 @@ Open:
 - DRC: sign-off's drc checks a sample of the windows, 44 of the 216 of each
   layout in a run. The router's own check (0 markers) is the only check of
   the rest. The seeded runs of runs/drc.rst were on the layouts of earlier
-  releases; none was run on those of 1.2.
+  releases; none was run on those of 1.2 and 1.2.1.
 - One mutant survives (`byte_differ` stuck at 1 in `isq_age_compare`, in an
   entry's flush compare). It changes the result only for an entry whose
   `rob_id` equals the flushed branch's in its low eight bits. The branch has
@@ -205,20 +199,22 @@ Open:
   by writer, so the flag part of the flush-cycle case is checked against the
   RTL's timing and the select check only. The random runs still keep removed
   tags out of use for eight or nine cycles (runs/review.rst).
-- Timing models: `make model-check` on the build of 6737703 leaves 516 of
-  63,840 figures beyond its bounds, all at the weak boundary (`BUFx2`,
-  30 fF; runs/timing_model.rst, the `timing_model` rows of signoff/pending,
-  and the limits of flow/handoff/model_check_listed.csv, up to which the
-  check lets them pass): setup slacks at outputs up to 2.43 ps and
-  clock-to-outputs up to 2.1 ps optimistic, since the output tables hold no
-  load between 11.52 and 46.08 fF; input setup requirements up to 4.3 ps
-  optimistic at `disp_` and 6.0 ps at `ring_in_data[1]`; hold slack at
-  `disp_imm` up to 16.0 ps pessimistic; and the hold requirement of
-  `ld_tag[5]` (23.2 ps) and the setup requirement of `fl_rob_id[6]` (11.3 ps)
-  optimistic while their slacks agree within 1.4 ps. With a stronger driver
-  (`BUFx16f`, one run outside the check), hold slack at `disp_` is up to
-  2.41 ps optimistic at SS; doc/integration.rst asks such a top for 2.5 ps of
-  margin. The shift figures are read to about 0.5 ps.
+- Timing models: `make model-check` on the build of 14257c3 leaves 95 of
+  63,840 figures beyond its bounds (runs/timing_model.rst, the
+  `timing_model` rows of signoff/pending, and the limits of
+  flow/handoff/model_check_listed.csv, up to which the check lets them
+  pass). At the SDC's boundary two: `rst_n`'s setup requirement and slack in
+  `func` at SS, 14.0 ps pessimistic against the 12.5 ps bound. At the weak
+  boundary (`BUFx2`, 30 fF): setup slacks at outputs up to 2.83 ps and
+  clock-to-outputs up to 2.2 ps optimistic, since the output tables hold no
+  load between 11.52 and 46.08 fF; input setup requirements up to 4.6 ps
+  optimistic at `fl_` and `ring_in_` inputs and 2.4 ps at `disp_`; hold slack
+  at `disp_imm` up to 13.3 ps pessimistic; and the setup requirement of
+  `disp_flag_write[6]` at TT 13.1 ps optimistic while its slack agrees within
+  1.0 ps. With a stronger driver (`BUFx16f`, one run outside the check), hold
+  slack at `disp_` is up to 1.6 ps optimistic at SS, within the bound, and
+  `rst_n`'s setup check 15.0 ps pessimistic. The shift figures are read to
+  about 0.5 ps.
 
 ## Use
 
@@ -232,13 +228,14 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 equivalence of the placed netlist with the RTL, sign-off's early run on the
 placed design and the floorplan and scan check, the kit-update script on
 its bad inputs, the leakage measurement on its bad inputs, the model check's
-compare on its bad inputs, and the reset path check on the synthesized netlist
-and on its bad input. Other targets: `make synth`, `make pnr-place`, `make
+compare on its bad inputs, the reset path check on the synthesized netlist
+and on its bad input, and the ring reset release simulation with each first
+stage late and on its bad input. Other targets: `make synth`, `make pnr-place`, `make
 pnr-report`, `make scan-flush`, `make x-check`, `make kit-update`, `make eco`,
 `make eco-check`, `make leakage`, `make leakage-check`, `make leakage-probe`, `make
 leakage-measure`, `make handoff`, `make handoff-views`, `make model-check`,
-`make model-check-cases`, `make reset-paths`, `make reset-paths-cases` and
-`make signoff`,
+`make model-check-cases`, `make reset-paths`, `make reset-paths-cases`,
+`make ring-release`, `make ring-release-cases` and `make signoff`,
 which rebuilds the three levels from a clean checkout and runs the sign-off
 and the project's own checks on each. A stage is redone when the content of its
 inputs changes (tools/README.rst).
