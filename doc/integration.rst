@@ -252,8 +252,8 @@ at most 12.5 ps (``func``) or 100 ps (``shift``) pessimistic.
 ===== ======== ====================================== ====================================== ======
 mode  boundary worst optimism (ps)                    worst pessimism (ps)                   beyond
 ===== ======== ====================================== ====================================== ======
-func  SDC      0.74, setup slack ``ring_out_addr[0]``, 14.0, setup requirement ``rst_n``, SS  2
-               TT
+func  SDC      0.74, setup slack                      14.0, setup requirement ``rst_n``, SS  2
+               ``ring_out_addr[0]``, TT
 func  weak     13.1, setup requirement                13.3, hold slack ``disp_imm[36]``, SS  49
                ``disp_flag_write[6]``, TT
 shift SDC      1.0, setup slack ``fl_rob_id[4]``, SS  12.0, setup requirement ``rst_n``      0

@@ -68,7 +68,7 @@ rel12-leak  6737703 sign-off     +60.8     0         +5.2     0          0     5
 rel12-mod   6737703 model check  n/a       n/a       n/a      n/a        n/a   516 beyond       ``signoff.rst``
 model-12    561f56b model check  n/a       n/a       n/a      n/a        n/a   513 beyond       ``timing_model.rst``
 model-12s   561f56b model check  n/a       n/a       n/a      n/a        n/a   24 beyond, x16f  ``timing_model.rst``
-ring-rel    daf5a9b simulation   n/a       n/a       n/a      n/a        n/a   3 of 3, bad fails ``reset.rst``
+ring-rel    daf5a9b simulation   n/a       n/a       n/a      n/a        n/a   3 of 3, bad FAIL ``reset.rst``
 flow-9      daf5a9b route, ECO   +78.7     n/a       not run  n/a        n/a   ECO +63.0        ``reset.rst``
 rec121-isq  daf5a9b sign-off     +88.4     0         +6.2     0          0     49,760 cells     ``signoff.rst``
 rec121-eco  daf5a9b sign-off     +73.8     0         +6.3     0          0     1 resized        ``signoff.rst``
@@ -76,6 +76,10 @@ rec121-lk1  daf5a9b sign-off     +59.6     0         +7.0     0          0     F
 rec121-lk3  14257c3 sign-off     +64.8     0         +6.2     n/a        n/a   56.2% leakage    ``signoff.rst``
 model-121   14257c3 model check  n/a       n/a       n/a      n/a        n/a   95 beyond        ``timing_model.rst``
 model-121s  14257c3 model check  n/a       n/a       n/a      n/a        n/a   2 beyond, x16f   ``timing_model.rst``
+rel121-isq  89cd00a sign-off     +88.4     0         +6.2     0          0     49,760 cells     ``signoff.rst``
+rel121-eco  89cd00a sign-off     +73.8     0         +6.3     0          0     1 resized        ``signoff.rst``
+rel121-leak 89cd00a sign-off     +64.8     0         +6.2     0          0     56.2% leakage    ``signoff.rst``
+rel121-mod  89cd00a model check  n/a       n/a       n/a      n/a        n/a   95 beyond        ``signoff.rst``
 =========== ======= ============ ========= ========= ======== ========== ===== ================ ======================
 
 model-11 and model-111 are ``make model-check`` on the build of 243d58a,
@@ -153,3 +157,7 @@ recovery with the 3 ps guard, the checks that give the recorded figures run
 with ``--record``. model-121 and model-121s are ``make model-check`` on the
 build of 14257c3, at the two boundaries of the check and at ``BUFx16f`` with
 10 fF.
+
+rel121-isq, rel121-eco and rel121-leak are the three levels of one ``make
+signoff`` with the release bars in a clean checkout of 89cd00a, release
+1.2.1, and rel121-mod is the model check among its own checks.

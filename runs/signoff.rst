@@ -7,6 +7,40 @@ by ``make synth`` and ``make pnr-final`` from the named commit, with both modes
 corners. Both SRAM views are typical only, so every path, power and drop figure
 that touches an SRAM is an estimate.
 
+Release 1.2.1: clean checkout of 89cd00a with the release bars
+--------------------------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS="-j 12 --release"`` in a fresh clone of commit
+89cd00a with an empty ``build/`` rebuilt synthesis, the layout, the kit update,
+the ECO, the leakage recovery and the hand-off views, signed off each level
+against the record written by the runs below, and ran the project's own checks
+of each level; it started at 14:12 and ended at 16:13 UTC with exit status 0.
+The last lines of the three sign-off runs::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS isq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS isq_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS isq_leakage: 30 passed; not applicable: lock, antenna, levels, faults
+
+The clone had no locked files beside it (``lock``: "there is no ../shared/lock,
+so nothing was compared"). ``signoff run signoff/LEVEL.toml --only lock`` in
+the working checkout, whose files equal 89cd00a, passed on each level (3, 2
+and 2 items). The own checks passed on every level; among them ``make
+ring-release`` (3 runs, and its bad input failing on the lost write), ``make
+reset-paths`` on each final netlist (no path), the X check, scan flush and
+equivalence, and the model check::
+
+    model check: 12 runs, 95 figures beyond a bound, 95 of them listed in signoff/pending, 0 not listed: PASS
+
+The views that the clone built equal those committed at 89cd00a byte for
+byte (six Liberty models, the LEF and the pin order). Its figures equal the
+record runs' below: setup at SS +88.4, +73.8 and +64.8 ps, hold at FF +6.2,
++6.3 and +6.2 ps, power 120.75, 121.04 and 120.65 mW, static drop 1.56% (VSS,
+10.9 mV) and 1.13% (VDD) on each level, and 36,448, 36,485 and 36,485
+stock-rule markers of the drc deck, which are not judged.
+
 Release 1.2.1: record runs on the build of 14257c3
 --------------------------------------------------
 

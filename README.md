@@ -49,22 +49,24 @@ A release is named by its commit on the main branch; no git tag marks it.
 | 1.1 | bcf8f5c | Leakage recovery on the ECO's database, signed off as a third level (`isq_leakage`): 11,303 cells swapped to a higher Vt of the same cell and drive, standard-cell leakage at SS 59.8% lower, every path with at least 60 ps of setup at SS; the hand-off views come from it. Its figures come from the clean-checkout `make signoff` with the release bars at bcf8f5c, on all three levels. |
 | 1.1.1 | ac00f5c | Timing models for `func` and `shift` at SS, TT and FF, with the reset checks, the early input loads and the input setup checks corrected, and a check of the models against the flat timing of the layout (`make model-check`). 163 of 63,840 figures of the check are beyond its bounds, all but four at a weaker boundary than the SDC's; they are listed, and the check lets exactly those pass up to their listed sizes. The layouts are those of 1.1, byte for byte in their DEFs. Its figures come from the clean-checkout `make signoff` with the release bars at ac00f5c, on all three levels, the model check included. |
 | 1.2 | 6737703 | Two faults at the assertion of a reset mended (runs/reset.rst): `disp_ready`, `crd_count` and `iss_valid` are 0 from the assertion of `rst_n`, and the ring node's owned registers, source word and request take the ring reset from a second synchronizer whose output changes only at edges of `ring_clk`; `make reset-paths` finds no path from a reset's assertion to storage that it leaves uncleared. The design was laid out again, with mends of the flow, of the ECO and of the leakage recovery (runs/reset.rst), and the views rebuilt; outline, pins, pin order and LEF are unchanged. Its figures come from a clean checkout of 561f56b, built and brought to 6737703 in place, and sign-off runs with `--record`, without the release bars. |
-| 1.2.1 | this commit | `ring_in_ready` rises only once both synchronizers of `ring_rst_n` have released, so a write that the ring node takes after a ring reset takes effect whichever edge each first stage resolves the release at (runs/reset.rst); `make ring-release` simulates each first stage late in turn, and fails on the RTL of 1.2. The design was laid out again with the flow and ECO of 1.2 and with the leakage recovery's guard above its floor raised from 1 to 3 ps, and the views rebuilt; outline, pins, pin order and LEF are unchanged. Its figures come from sign-off runs with `--record` on the build of 14257c3; the clean-checkout `make signoff` with the release bars follows. |
+| 1.2.1 | 89cd00a | `ring_in_ready` rises only once both synchronizers of `ring_rst_n` have released, so a write that the ring node takes after a ring reset takes effect whichever edge each first stage resolves the release at (runs/reset.rst); `make ring-release` simulates each first stage late in turn, and fails on the RTL of 1.2. The design was laid out again with the flow and ECO of 1.2 and with the leakage recovery's guard above its floor raised from 1 to 3 ps, and the views rebuilt; outline, pins, pin order and LEF are unchanged. Its figures come from the clean-checkout `make signoff` with the release bars at 89cd00a, on all three levels. |
 
 ## Targets and results
 
-The frozen design and the kit-update ECO of release 1.2.1 are signed off
-with `--record` on the build of commit 14257c3 (SIGNOFF PASS, 28 and 29
-checks), and so was the leakage recovery with its guard of 1 ps, but for its
-60 ps setup goal (+59.63 ps); with the guard of 3 ps its figures come from a
-run of the checks that give them, with `--record` (runs/signoff.rst). The
-clean-checkout `make signoff` of this commit with the release bars is the
-release run. The timing models are checked against the flat timing, and 95
-figures are beyond the check's bounds, which are listed.
+Release 1.2.1 is signed off by `make signoff SIGNOFF_OPTIONS="-j 12
+--release"` in a clean checkout of commit 89cd00a with an empty `build/`:
+SIGNOFF PASS on all three levels (28, 29 and 30 checks, each with its
+figures compared with the record), and the project's own checks of every
+level passed, the model check and `make ring-release` among them
+(runs/signoff.rst). That checkout had no copy of the locked files beside it,
+so its runs compared no lock; the lock check passed on each level in the
+working checkout, whose files equal 89cd00a. The timing models are checked
+against the flat timing, and 95 figures are beyond the check's bounds,
+which are listed.
 
 The table gives each target for the frozen design (`isq`), the kit-update ECO
 (`isq_eco`) and the leakage recovery (`isq_leakage`) against the measured
-figure. Unless a row names another run, the figures come from those sign-off runs, which runs/signoff.csv holds, and from the own checks of that build. Both SRAM views are typical only, so timing, power
+figure. Unless a row names another run, the figures come from those sign-off runs and the own checks of that checkout; they equal those of runs/signoff.csv, which the runs compared. Both SRAM views are typical only, so timing, power
 and drop figures that touch them are estimates.
 
 | target | limit | frozen design | kit-update ECO | leakage recovery |
@@ -80,14 +82,14 @@ and drop figures that touch them are estimates.
 | setup reserve on loop, `ld_`, `fl_` | at least 60 ps | +88.4 ps (every path) | +73.8 ps (raised capacitance, every path) | +64.8 ps (raised capacitance, every path) |
 | setup, shift mode, 10 ns | slack at least 0 | +5.28 ns | +5.27 ns | +5.27 ns |
 | hold, FF | slack at least 0 | +6.2 ps | +6.3 ps | +6.2 ps |
-| uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) | met at the 1 ps guard (sdc 21 of 21) |
+| uncertainty, derates, port budgets | 35/8 ps, 5%, by edge | met (sdc 21 of 21) | met (sdc 21 of 21) | met (sdc 21 of 21) |
 | outline | die 19,894.1 um2 | 177.120 x 112.320 um | unchanged (frozen outline) | unchanged (frozen outline) |
 | starting utilization | 48% | 48.07% at the start, 56.66% final | 56.57% final | 56.57% final (no cell added) |
 | aspect ratio | 1.6:1 | 1.600 (core) | unchanged | unchanged |
 | SLVT share of instances | at most 25% | 11.1% | 11.1% | 2.8% |
 | clock skew and insertion, `clk`, SS | | 47.4 ps, insertion 303.0 to 350.4 ps | 48.1 ps, insertion 308.3 to 356.4 ps | 48.1 ps, insertion 308.3 to 356.4 ps (tree unchanged) |
-| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% | passed at the 1 ps guard |
-| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass | no wire changed, drc and lvs passed at the 1 ps guard |
+| static IR drop | at most 3% per rail | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% | 1.56% (VSS, 10.9 mV), VDD 1.13% |
+| routing, DRC, LVS | clean | 0 router markers, drc and lvs pass | 0 router markers, drc and lvs pass | no wire changed, drc and lvs pass |
 | sign-off's drc | no marker outside the stock rules | the deck ran on 44 of 216 windows, clean, stock-rule markers not judged | the same | the same |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | same RTL | same RTL |
 | scan chains | 8, chain 7 ring alone | 7 x 1,418 to 1,419 and 103, all flush | same chains, all flush | same chains, all flush |
@@ -134,10 +136,9 @@ Closed:
   load); coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20.
 - Constraints for `func` and `shift`, synthesis, floorplan on the frozen
   outline, power grid, scan swap and stitch, clock tree, routing, fill and GDS.
-- Sign-off of release 1.2.1: SIGNOFF PASS of the frozen design and the
-  ECO with `--record` on the build of 14257c3; the leakage recovery's checks
-  that give the recorded figures pass there, and its whole run passed all but
-  the setup goal at the 1 ps guard (runs/signoff.rst).
+- Sign-off of release 1.2.1: SIGNOFF PASS of all three levels in one
+  clean-checkout `make signoff` at 89cd00a with the release bars, the record
+  compared, and the own checks of every level passing (runs/signoff.rst).
 - Kit-update ECO: the banned cells and the raised capacitance derived from the
   installed kit, all 377 banned instances replaced, one cell resized and none
   moved beyond them, no macro or pin moved (runs/kit_update.rst).
@@ -157,8 +158,6 @@ Closed:
   check and the leakage measurement.
 
 Open:
-- Release bars: the clean-checkout `make signoff` of release 1.2.1 with
-  the release bars had not run at this commit.
 - The leakage recovery's timing and sign-off's disagree by up to 1.4 ps on
   its worst paths (sign-off lower on the layout of 1.2.1, higher on those of
   1.1 and 1.2), which the stage's 3 ps guard covers; the two timers are not
@@ -199,7 +198,7 @@ Open:
   by writer, so the flag part of the flush-cycle case is checked against the
   RTL's timing and the select check only. The random runs still keep removed
   tags out of use for eight or nine cycles (runs/review.rst).
-- Timing models: `make model-check` on the build of 14257c3 leaves 95 of
+- Timing models: `make model-check` in the release run at 89cd00a leaves 95 of
   63,840 figures beyond its bounds (runs/timing_model.rst, the
   `timing_model` rows of signoff/pending, and the limits of
   flow/handoff/model_check_listed.csv, up to which the check lets them
