@@ -473,8 +473,8 @@ The ring node in ``isq_ring`` owns ``QUEUE_LIMIT0`` to ``QUEUE_LIMIT3`` and
 and ready handshake. The node holds up to two packets, one in the output stage
 that drives ``ring_out`` and one in a skid stage that fills only while the next
 node holds ``ring_out_ready`` at 0. ``ring_in_ready`` is 1 while the skid stage
-is empty and the ring domain is out of reset, and it is formed from those two
-registers alone. A ready that followed ``ring_out_ready`` would close a
+is empty and the ring domain is out of reset, and it is formed from registers
+alone. A ready that followed ``ring_out_ready`` would close a
 combinational loop, because the nodes form a ring. An owned register is read
 into the packet, or written, at the edge at which the node takes the packet,
 and only a write that is taken starts a transfer to the core.
